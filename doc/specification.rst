@@ -1,0 +1,248 @@
+Dunagiri-SMG specification
+==========================
+
+Dunagiri-SMG is the skip-map generator of the encoder chip. It sits once in the
+chip, ahead of the eight encoder engines, and serves up to 16 sessions of up to
+3840x2160 in 8-bit 4:4:4. For every 16x16 block it emits a two-bit decision
+(forced skip with zero motion, forced zero residual, or normal coding), and for
+every 64x64 CTU a flag that turns SAO off wherever a skip is forced. A block is
+skipped only when it lies outside every damage rectangle of its frame, equals
+its reference pixel for pixel, and has a valid reference CTU behind it, so that
+static text decodes identical to the source.
+
+The block is built on ASAP7 under the memory release that withdraws the 256x128
+SRAM, as one flat level ``smg`` with a 1.1 GHz core clock at SS (0.63 V,
+100 C). Ports, beat formats, the register map and every ordering rule at the
+ports are given in the interface description, which is part of this
+specification.
+
+Function
+--------
+
+Each block has twelve 8x8 sub-blocks, the four quadrants of Y, Cb and Cr. A
+sub-block is exact when its samples equal the reference, and low when the sum of
+absolute values of its 8x8 Hadamard transform of the differences is at most the
+session's threshold. The classifier forms a pre-decision for every block from
+the twelve results, the damage bit of the block and the validity bit of its CTU.
+The neighborhood stage then demotes a skip candidate to normal coding when any
+of its four edge neighbors inside the frame is not a skip candidate.
+
+The rule reads pre-decisions, so a demotion never spreads. A rule on final
+decisions would demote every static region that touches damage. The one-step
+rule leaves one case exposed, and the integration notes repeat it: a forced skip
+can border a demoted block. HEVC deblocking reaches three pixels into the
+skipped block across that edge, so the skip stays exact only if the engine codes
+the demoted block at zero motion without residual. The demoted block itself is
+exact and has a valid reference, so an engine that follows its pre-decision
+code (kept in the line buffer as code 11) meets this.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - input streams
+     - ``smg_stream_in``
+     - pin registers, a two-entry skid buffer per pixel stream, the join of
+       source and reference beats in order, realignment after a core reset,
+       per-session frame and CTU row tracking, and block positions
+   * - difference-and-transform array
+     - ``smg_dta``
+     - differences, exact flag, row and column 8-point Hadamard, absolute sum,
+       threshold compare
+   * - damage rasterizer
+     - ``smg_damage``
+     - damage lists per session and frame, and a damage bit per block
+   * - reference validity store
+     - ``smg_validity``
+     - per-CTU valid bits, lookups, read-modify-write for events, clears
+   * - classifier
+     - ``smg_classify``
+     - pre-decision of each block and the SAO-off flag of each CTU
+   * - neighborhood stage
+     - ``smg_neighbor``
+     - one-step demotion with the line buffer
+   * - map packer
+     - ``smg_packer``
+     - 64 decisions a beat, SAO beats, output queue, credit to the inputs
+   * - event decoder
+     - ``smg_events``
+     - rectangles and commits to the damage lists, loss and completion
+       commands to the validity store, stale completions
+   * - configuration
+     - ``smg_ring``, ``smg_config``
+     - ring node and write queue on ``cfg_clk``, core registers and status
+
+The transform array never stalls. A sub-block needs 14 adder levels: three of
+row butterflies, three of column butterflies, the absolute value, six for the
+sum of 64 terms, and the threshold compare. A beat accepted at the port at edge
+0 sits in the pin register, reaches the difference and exact-match register at
+edge 1, and passes seven stages of two levels each (edges 2 to 8), with the sum
+tree in carry-save form. The registered classification loads at edge 9, two
+cycles inside the bound of 11, which leaves room for one more stage if placed
+timing asks for it.
+
+The input streams stop only for the credit that the packer returns, for a core
+reset and for the validity clear that follows it. At ``LANES`` = 64 a block takes
+exactly 12 beats. At ``LANES`` = 32 the array takes each beat in two halves, so a
+block takes 24 cycles.
+
+``LANES`` sets the differences per cycle. The throughput target of one block
+every 12 cycles needs ``LANES`` = 64, which is the value built.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+   * - ``u_validity.bank[0..7]``
+     - ``fakeram_256x64``, single port
+     - bank = slot x 2 + CTU[10], word = session x 16 + CTU[9:6], bit = CTU[5:0]
+   * - ``u_neighbor.line``
+     - ``fakeregfile_128x64``, 1R1W
+     - word = session x 8 + block column / 32, 32 two-bit codes a word
+   * - ``u_damage.list``
+     - ``fakeregfile_128x64``, 1R1W
+     - word = session x 8 + buffer x 4 + entry, two rectangles a word
+
+The largest frame has 60 x 34 = 2,040 CTUs, which fit 2 x 16 words of 64 bits
+per session and slot, and 240 blocks a row, which fit eight line-buffer words.
+Each macro sits behind a wrapper (``smg_sram_256x64``, ``smg_rf_128x64``). The
+fakeram has no write mask, so every loss and completion is a read-modify-write.
+The merged word waits in its own register, and no word is read while a write to
+it is pending, so back-to-back events on one word both take effect.
+
+A validity read takes one cycle. The address register drives the banks, and each
+slot has its own 64-bit data register behind a two-input select of its two
+halves, so the path is 218 ps of access (240 ps with the 10% derate of a
+typical-only view), the wire and one 2:1 select. The bit select follows in the
+next cycle. The fakeram pins need 50 ps of setup and hold at every corner, so
+the channels beside the banks hold the hold buffers.
+
+The setup script builds the macro list from the installed kit without
+``fakeram_256x128``. Synthesis and the project's memory-release check fail on
+any instance of it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty setup / hold
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - 27 ps / 8 ps
+   * - ``cfg_clk``
+     - 10 ns
+     - 10 ns
+     - 300 ps / 8 ps
+
+``clk`` and ``cfg_clk`` are asynchronous. The ring cannot be stalled, and one
+four-phase exchange takes about six ring cycles, so writes to this node first
+enter a four-entry queue in the ring domain. They cross one at a time through a
+request and acknowledge pair of two-flop synchronizers. The core captures the
+data, held in a register without reset, when its synchronized request rises.
+Status bits cross to the ring domain through two-flop synchronizers, each bit on
+its own, since each is a level that is read alone.
+
+Clock gates (``smg_clock_gate``, the kit's ICG cell with its test enable on
+``scan_en``) gate each transform stage on its valid and each register file on
+its write.
+
+Resets
+------
+
+Each domain has a reset synchronizer, asserted asynchronously and released
+synchronously. The core's synchronizer drives two further plain flops, so that
+the core reset also asserts synchronously, and that retimed reset drives both
+the core's synchronous resets and the AND cells on ``src_ready``, ``ref_ready``,
+``evt_ready`` and ``map_valid``. These outputs therefore change only right after
+``clk`` edges, and no transfer completes once the logic behind the port is in
+reset. All flops but those of the two synchronizers use a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset.
+
+A core reset alone returns the core registers and sessions to idle, empties the
+pipeline and the map queue, and clears the validity store in 256 cycles, with
+every input stream held not ready. Configuration writes that reach the ring
+meanwhile are dropped. A ring reset alone returns the ring node and its queue to
+idle and abandons only a write that the core has not yet captured. The first
+edges at which each domain takes transfers again are given in the interface
+description.
+
+Scan
+----
+
+Scan replaces every flop but those of the two reset synchronizers by ``SDFH``
+cells, in chains of at most 600 flops, one clock domain a chain, on
+``scan_in[23:0]`` and ``scan_out[23:0]``, which the RTL declares. Chain 0 holds
+the ring domain. ``test_mode`` bypasses both reset synchronizers so that resets
+are controlled from the pins during test.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 tall to 1 wide, sized for 52% starting
+utilization. The plan's estimate of 6,650 um2 of standard cells and 6,180 um2 of
+macros (eight 16.72 x 42 um fakerams and two 8.36 x 33.6 um register files)
+gives a core of about 133 um by 186 um. The flow recomputes the size from the
+synthesized area.
+
+Data flows from west to east. The 1,024 pixel pins take the lower part of the
+west edge on M4 and M6, in lane order, so that each sub-block row of the
+transform lies in its own horizontal band. The column transform and the sum tree
+fold the bands toward the classifier at the east side of the array. The eight
+validity banks form a block of two rows of two facing pairs in the north-east
+corner. Each pair is mirrored so that both pin edges face a shared channel that
+holds the address, data and hold logic. The line buffer stands on the east edge
+below them, next to the packer and the map pins, and the damage list on the
+north edge west of them, next to the event pins. Clock, reset and scan pins use
+the south edge.
+
+Signals route on M1 to M7. Every third M7 track, evenly spaced across the block,
+carries a routing blockage for the chip's nets. M8 and M9 carry only the power
+grid. Since M6 and M8 both run horizontally, M8 reaches M6 only through M7, so
+the grid's M7 wires are of minimum width on free tracks with single-cut via
+stacks, because any wider M7 wire would cover a reserved track. The static drop
+stays within 3% on each rail, with the macros counted at 3 mW for each 256x64
+and 2 mW for each 128x64. LVT is the main threshold, and SLVT stays at or below
+32% of the cells.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget inside the block
+   * - source input
+     - 909 - 364 - 27 = 518 ps, less the 5% derate and setup
+   * - reference input
+     - 909 - 409 - 27 = 473 ps
+   * - event input
+     - 909 - 364 - 27 = 518 ps
+   * - map output, clock to pin
+     - 909 - 455 - 27 = 427 ps
+   * - ring, each way
+     - 10 - 5 - 0.3 = 4.7 ns
+   * - validity read
+     - 240 ps access, wire, 2:1 select and setup, about 400 ps of 882
+   * - classification latency
+     - edge 9 planned, 11 allowed
+
+``map_ready`` drives the load enable of the map output register, about 140
+flops through a buffer tree, which needs about 150 ps of its 427 ps at SS. A
+registered copy would send a beat twice.
