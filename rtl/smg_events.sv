@@ -1,0 +1,260 @@
+module smg_events (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        evt_valid,
+  output logic        evt_ready,
+  input  logic [63:0] evt_data,
+  output logic        list_valid,
+  output logic        list_commit,
+  output logic [3:0]  list_session,
+  output logic [3:0]  list_frame,
+  output logic [31:0] list_rect,
+  input  logic        list_ready,
+  input  logic        frame_valid,
+  input  logic [3:0]  frame_session,
+  input  logic [3:0]  frame_number,
+  input  logic        frame_new_geometry,
+  input  logic        store_ready,
+  input  logic        clear_busy,
+  input  logic        update_busy,
+  output logic        update_valid,
+  input  logic        update_ready,
+  output logic [3:0]  update_session,
+  output logic [1:0]  update_slot,
+  output logic [4:0]  update_word,
+  output logic [5:0]  update_first,
+  output logic [5:0]  update_last,
+  output logic        update_set,
+  output logic        event_active,
+  output logic        bad_event_set
+);
+
+  localparam logic [1:0] KIND_RECTANGLE = 2'd0;
+  localparam logic [1:0] KIND_COMMIT = 2'd1;
+  localparam logic [1:0] KIND_LOSS = 2'd2;
+  localparam logic [1:0] KIND_COMPLETION = 2'd3;
+
+  logic        valid_pin;
+  logic [63:0] data_pin;
+  logic        ready_register;
+  logic        ready_seen;
+  logic        beat;
+  logic        known;
+  logic [1:0]  beat_kind;
+  logic        push;
+  logic        pin_update;
+  logic        ready_next;
+
+  logic [1:0]  queue_kind [4];
+  logic [3:0]  queue_session [4];
+  logic [3:0]  queue_frame [4];
+  logic [3:0]  queue_mask [4];
+  logic [31:0] queue_rect [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  queue_count;
+  logic [2:0]  update_count;
+  logic        head_valid;
+  logic [1:0]  head_kind;
+  logic [3:0]  head_session;
+  logic [3:0]  head_frame;
+  logic [3:0]  head_mask;
+  logic [10:0] head_first;
+  logic [10:0] head_last;
+  logic        head_update;
+  logic        list_load;
+  logic        update_take;
+  logic        pop;
+
+  logic [3:0]  frame_current [16];
+  logic        frame_seen [16];
+  logic [3:0]  barrier [16];
+  logic        barrier_active [16];
+  logic [3:0]  current;
+  logic        fresh;
+  logic        apply;
+  logic        start;
+
+  logic [3:0]  remaining;
+  logic [10:0] range_first;
+  logic [10:0] range_last;
+  logic [3:0]  lower_slots;
+  logic [1:0]  first_slot;
+  logic [1:0]  next_slot;
+  logic        last_word;
+  logic        update_accept;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    valid_pin <= evt_valid;
+    data_pin <= evt_data;
+    ready_seen <= evt_ready;
+  end
+
+  assign evt_ready = ready_register && !reset;
+
+  // decode
+  assign beat = valid_pin && ready_seen;
+  assign known = data_pin[63:60] >= 4'd1 && data_pin[63:60] <= 4'd4;
+  assign beat_kind = 2'(data_pin[63:60] - 4'd1);
+  assign push = beat && known;
+  assign pin_update = push && beat_kind[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bad_event_set <= 1'b0;
+    end else begin
+      bad_event_set <= beat && !known;
+    end
+  end
+
+  // queue of accepted events
+  assign head_valid = queue_count != 3'd0;
+  assign head_kind = queue_kind[read_pointer];
+  assign head_session = queue_session[read_pointer];
+  assign head_frame = queue_frame[read_pointer];
+  assign head_mask = queue_mask[read_pointer];
+  assign head_first = queue_rect[read_pointer][21:11];
+  assign head_last = queue_rect[read_pointer][10:0];
+  assign head_update = head_kind[1];
+
+  assign list_load = head_valid && !head_update && (!list_valid || list_ready);
+  assign update_take = head_valid && head_update && !event_active && !clear_busy && !frame_valid && store_ready;
+  assign pop = list_load || update_take;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_kind[write_pointer] <= beat_kind;
+      queue_session[write_pointer] <= data_pin[59:56];
+      queue_frame[write_pointer] <= data_pin[55:52];
+      queue_mask[write_pointer] <= data_pin[51:48];
+      queue_rect[write_pointer] <= data_pin[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      queue_count <= 3'd0;
+      update_count <= 3'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      update_count <= update_count + 3'(pin_update) - 3'(update_take);
+    end
+  end
+
+  // The ready register reacts one cycle after a beat reaches the pin register, so it falls only when the queue can still take the beat in the pin register, the beat that may arrive at the next edge and one more.
+  assign ready_next = store_ready && 3'(queue_count) + 3'(push) + 3'(evt_ready) <= 3'd3 && !pin_update && update_count == 3'd0 && !event_active && !update_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= ready_next;
+    end
+  end
+
+  // rectangles and commits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      list_valid <= 1'b0;
+    end else if (list_load) begin
+      list_valid <= 1'b1;
+    end else if (list_ready) begin
+      list_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_load) begin
+      list_commit <= head_kind == KIND_COMMIT;
+      list_session <= head_session;
+      list_frame <= head_frame;
+      list_rect <= queue_rect[read_pointer];
+    end
+  end
+
+  // frames, barriers and stale completions
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < 16; s++) begin
+        frame_seen[s] <= 1'b0;
+        barrier_active[s] <= 1'b0;
+      end
+    end else if (frame_valid) begin
+      frame_current[frame_session] <= frame_number;
+      frame_seen[frame_session] <= 1'b1;
+      if (frame_new_geometry || !frame_seen[frame_session]) begin
+        barrier[frame_session] <= frame_number;
+        barrier_active[frame_session] <= 1'b1;
+      end else if (4'(frame_number - barrier[frame_session]) >= 4'd7) begin
+        barrier_active[frame_session] <= 1'b0;
+      end
+    end else if (update_take && head_kind == KIND_LOSS && frame_seen[head_session]) begin
+      barrier[head_session] <= frame_current[head_session] + 4'd1;
+      barrier_active[head_session] <= 1'b1;
+    end
+  end
+
+  assign current = frame_current[head_session];
+  assign fresh = frame_seen[head_session] && 4'(current - head_frame) <= 4'd7 && (!barrier_active[head_session] || 4'(head_frame - barrier[head_session]) <= 4'd7);
+  assign apply = head_kind == KIND_LOSS || fresh;
+  assign start = update_take && apply && head_mask != 4'd0 && head_first <= head_last;
+
+  // one update command for each word and slot of the range
+  always_comb begin
+    first_slot = 2'd3;
+    next_slot = 2'd3;
+    for (int s = 3; s >= 0; s--) begin
+      if (head_mask[s]) begin
+        first_slot = 2'(s);
+      end
+      if (lower_slots[s]) begin
+        next_slot = 2'(s);
+      end
+    end
+  end
+
+  assign lower_slots = remaining & ~(4'd1 << update_slot);
+  assign last_word = update_word == range_last[10:6];
+  assign update_accept = update_valid && update_ready;
+  assign update_first = update_word == range_first[10:6] ? range_first[5:0] : 6'd0;
+  assign update_last = last_word ? range_last[5:0] : 6'd63;
+  assign event_active = update_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_valid <= 1'b0;
+    end else if (start) begin
+      update_valid <= 1'b1;
+    end else if (update_accept && last_word && lower_slots == 4'd0) begin
+      update_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      update_session <= head_session;
+      update_set <= head_kind == KIND_COMPLETION;
+      remaining <= head_mask;
+      range_first <= head_first;
+      range_last <= head_last;
+      update_slot <= first_slot;
+      update_word <= head_first[10:6];
+    end else if (update_accept && last_word) begin
+      remaining <= lower_slots;
+      update_slot <= next_slot;
+      update_word <= range_first[10:6];
+    end else if (update_accept) begin
+      update_word <= update_word + 5'd1;
+    end
+  end
+
+endmodule
