@@ -191,8 +191,9 @@ stream's first-of-row marker. If, once both streams stand at a marker, one
 stream has discarded more than eight beats more than the other, that stream
 stands one CTU row ahead, and the other stream discards up to its next marker.
 Joining then starts. This relies on every CTU row holding at least 192 beats,
-which is true for every width of at least 4 blocks (``width_blocks`` >= 4). The
-realignment sets the sticky status bit ``realigned``.
+which is true for every width of at least 4 blocks (``width_blocks`` >= 4). Only
+the case in which one stream discards a further CTU row sets the sticky status
+bit ``realigned``. Discards up to the first markers alone leave it unchanged.
 
 Event stream
 ------------

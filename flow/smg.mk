@@ -3,7 +3,7 @@ THREADS ?= 8
 
 # synthesis
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-LANES ?= 64
+LANES ?= 32
 SYNTH_PERIOD_PS ?= 909
 SYNTH_VT ?= LVT
 

@@ -1,7 +1,7 @@
 module smg
   import smg_pkg::*;
 #(
-  parameter int LANES       = 64,
+  parameter int LANES       = 32,
   parameter int SCAN_CHAINS = 24,
   parameter int NODE_ID     = 5
 ) (

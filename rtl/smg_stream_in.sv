@@ -283,7 +283,7 @@ module smg_stream_in
         decided <= 1'b1;
         if (decided || (!source_ahead && !reference_ahead)) begin
           running <= 1'b1;
-          realigned_set <= discarded[0] != 14'd0 || discarded[1] != 14'd0;
+          realigned_set <= decided;
         end
       end
     end
