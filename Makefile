@@ -3,6 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 include flow/smg.mk
+include flow/ci.mk
 
 BUILD := build/$(DESIGN)
 BUILD_DIR := $(BUILD)

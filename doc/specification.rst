@@ -92,7 +92,12 @@ exactly 12 beats. At ``LANES`` = 32 the array takes each beat in two halves, so 
 block takes 24 cycles.
 
 ``LANES`` sets the differences per cycle. The throughput target of one block
-every 12 cycles needs ``LANES`` = 64, which is the value built.
+every 12 cycles needs ``LANES`` = 64. The first synthesis gave 61,621 cells at
+``LANES`` = 64 and 56,216 at ``LANES`` = 32, so 32 lies nearer to the planned size
+of about 50,000 cells and is the value built. The block then takes one block
+every 24 cycles, the lower end of the range that the requirements accept. At 32
+lanes the count starts at the sub-block's second half, and the registered
+classification loads at edge 10 after it.
 
 Memories
 --------
@@ -241,7 +246,7 @@ Budgets
    * - validity read
      - 240 ps access, wire, 2:1 select and setup, about 400 ps of 882
    * - classification latency
-     - edge 9 planned, 11 allowed
+     - edge 10 at 32 lanes (9 at 64), 11 allowed
 
 ``map_ready`` drives the load enable of the map output register, about 140
 flops through a buffer tree, which needs about 150 ps of its 427 ps at SS. A
