@@ -30,9 +30,8 @@ way, against the mean clock arrival at the block's registers.
 
 The reference sender must mark the first beat of each CTU row with
 ``ref_first``, as the source sender does with ``src_first``. The block uses the
-two markers to realign the streams after its own core reset, and it relies on
-every CTU row holding at least 192 beats, that is, frames at least 64 pixels
-wide.
+two markers to realign the streams after its own core reset. Widths below 4
+blocks are taken as 4, so frames must be at least 64 pixels wide.
 
 Encoder engines
 ---------------

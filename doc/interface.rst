@@ -190,8 +190,8 @@ the other. After a core reset the block discards beats on each stream until that
 stream's first-of-row marker. If, once both streams stand at a marker, one
 stream has discarded more than eight beats more than the other, that stream
 stands one CTU row ahead, and the other stream discards up to its next marker.
-Joining then starts. This relies on every CTU row holding at least 192 beats,
-which is true for every width of at least 4 blocks (``width_blocks`` >= 4). Only
+Joining then starts. This relies on every CTU row holding at least 12 beats,
+which every geometry that the registers take gives. Only
 the case in which one stream discards a further CTU row sets the sticky status
 bit ``realigned``. Discards up to the first markers alone leave it unchanged.
 
@@ -373,7 +373,8 @@ which both pixel streams and the event stream are not ready.
        the completion is stale (below)
    * - a frame starts
      - clears every bit of ``src_dest_slot`` for the session, before any
-       completion of that frame is applied
+       completion of that frame is applied; lookups of that slot read 0 until
+       the clear is done
    * - a frame starts with a new geometry
      - clears every bit of the session in all four slots; lookups of the
        session read 0 until the clear is done
@@ -452,7 +453,8 @@ below does not list are dropped once they reach the core.
      - ``ring_status``
      - R, W1C
      - 0
-     - bit 0 ``overrun``, bit 1 core in reset, bit 2 queue not empty
+     - bit 0 ``overrun``, bit 1 core in reset, bit 2 write queue or
+       crossing busy
    * - 0x81
      - ``node_id``
      - R
@@ -475,7 +477,10 @@ below does not list are dropped once they reach the core.
      - bit 0 ``realigned``, bit 1 ``bad_event``, bit 2 ``late_list``
 
 The session registers are write-only and read as 0. They take effect for a
-session at the start of its next frame, the two threshold bytes together. A new
+session at the start of its next frame, the two threshold bytes together. A
+width below 4 is taken as 4 and one above 240 as 240, and a height of 0 is taken
+as 1 and one above 135 as 135. The session's frames must then be sent at the
+geometry taken, since the block counts blocks and rows from it. A new
 geometry is one whose width or height differs from the session's geometry of
 the previous frame. Sticky bits are set in the core or ring domain and read
 through synchronizers, so a read shows a change after at most four
@@ -485,6 +490,17 @@ core once the write has crossed.
 A write applies to every frame that starts after the core has captured it. With
 an empty queue the core captures a write within four ``cfg_clk`` cycles and four
 ``clk`` cycles of its last byte.
+
+Each write crosses to the core through a four-phase request and acknowledge.
+The node raises a request only while it sees the acknowledge low, and keeps a
+raised request up until it sees the acknowledge high, through a ring reset too.
+A write is crossing from the ``cfg_clk`` edge at which its request rises until
+then. With the queue empty and the acknowledge seen low, the request of a write
+whose data byte is taken at ``cfg_clk`` edge n rises at edge n + 3. The core
+holds the acknowledge high and captures nothing from the start of a core reset
+until 63 ``clk`` cycles after it leaves reset. ``ring_status`` bit 2 is set
+while a write waits to cross or is crossing, and while the node sees the
+acknowledge high.
 
 Resets
 ------
@@ -499,11 +515,13 @@ Resets
        reset, two ``clk`` edges after the reset synchronizer asserts; the
        pipeline, the map queue, the damage lists, the sessions and their
        registers return to reset values; the validity store is cleared in 256
-       cycles; the ring node drops writes while the core is in reset
+       cycles; a write crossing to the core is lost, writes that reach the ring
+       node while ``ring_status`` bit 1 is set are dropped, and writes waiting in
+       the queue cross after the reset
    * - ``cfg_rst_n`` alone
-     - the ring node and its queue return to idle, ``cfg_dout_valid`` is low,
-       and a write that the core has not yet captured is abandoned; the core
-       and its registers are unchanged
+     - the ring node returns to idle and ``cfg_dout_valid`` is low; the writes
+       waiting in the queue are abandoned, and a write crossing to the core
+       completes and takes effect; the core is not reset
    * - both
      - both of the above
 

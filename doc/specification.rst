@@ -163,6 +163,18 @@ data, held in a register without reset, when its synchronized request rises.
 Status bits cross to the ring domain through two-flop synchronizers, each bit on
 its own, since each is a level that is read alone.
 
+The node raises a request only while it sees the acknowledge low and drops it
+only once it sees the acknowledge high, even during a ring reset. A request
+dropped early could still be in the core's synchronizer at a slow ``clk``, and
+its acknowledge would then answer the next write, which is lost, or the data
+register would change under the capture. The core holds the acknowledge high
+through a core reset and for a fixed number of cycles after it, longer than
+three ``cfg_clk`` cycles at any ``clk`` of 1.1 GHz or slower, and captures
+nothing meanwhile. The ring node therefore sees that acknowledge before it can
+raise another request, so a request that the core sees rise after the hold
+always belongs to a new write. The held acknowledge also brings the request,
+which has no reset, to a known level at power-up.
+
 Clock gates (``smg_clock_gate``, the kit's ICG cell with its test enable on
 ``scan_en``) gate each transform stage on its valid and each register file on
 its write.
@@ -182,10 +194,11 @@ none, because no ASAP7 scan flop has an asynchronous reset.
 A core reset alone returns the core registers and sessions to idle, empties the
 pipeline and the map queue, and clears the validity store in 256 cycles, with
 every input stream held not ready. Configuration writes that reach the ring
-meanwhile are dropped. A ring reset alone returns the ring node and its queue to
-idle and abandons only a write that the core has not yet captured. The first
-edges at which each domain takes transfers again are given in the interface
-description.
+meanwhile are dropped, the write crossing at the reset is lost, and queued writes
+cross after it. A ring reset alone returns the ring node to idle and abandons
+the writes in its queue, while a write already crossing completes. The core is
+not reset by it. The first edges at which each domain takes transfers again are
+given in the interface description.
 
 Scan
 ----

@@ -19,6 +19,8 @@ module smg_config (
 );
 
   logic       request_synced;
+  logic [5:0] hold_count;
+  logic       holding;
   logic       capture;
   logic       captured;
   logic [7:0] captured_address;
@@ -38,12 +40,26 @@ module smg_config (
     .q  (request_synced)
   );
 
-  // The acknowledge follows the request through a core reset too, so that an exchange in flight completes and the write is dropped.
+  // The acknowledge is held high through a core reset and for 63 cycles after
+  // it, and nothing is captured meanwhile, so a write crossing at the reset is
+  // dropped. The hold lasts longer than three cfg_clk cycles at 1.1 GHz, so
+  // the ring node has seen the acknowledge before it can raise another request,
+  // and a request that rises after the hold is always a new write.
   always_ff @(posedge clk) begin
-    write_acknowledge <= request_synced;
+    if (reset) begin
+      hold_count <= 6'd63;
+    end else if (hold_count != 6'd0) begin
+      hold_count <= hold_count - 6'd1;
+    end
   end
 
-  assign capture = request_synced && !write_acknowledge;
+  assign holding = reset || hold_count != 6'd0;
+
+  always_ff @(posedge clk) begin
+    write_acknowledge <= holding || request_synced;
+  end
+
+  assign capture = request_synced && !write_acknowledge && !holding;
 
   always_ff @(posedge clk) begin
     if (capture) begin

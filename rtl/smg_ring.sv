@@ -18,13 +18,6 @@ module smg_ring #(
   input  logic        late_list
 );
 
-  typedef enum logic [1:0] {
-    CROSS_IDLE,
-    CROSS_LAUNCH,
-    CROSS_WAIT,
-    CROSS_RELEASE
-  } cross_state_t;
-
   localparam logic [5:0] NODE = 6'(NODE_ID);
 
   logic [1:0]   position;
@@ -47,7 +40,7 @@ module smg_ring #(
   logic         launch;
   logic         overrun;
   logic         queue_busy;
-  cross_state_t cross_state;
+  logic         launched;
 
   logic         acknowledge_synced;
   logic         core_reset_synced;
@@ -149,8 +142,8 @@ module smg_ring #(
   assign status_write = write_strobe && held_address == 8'h80;
   assign push = write_strobe && !status_write && queue_count != 3'd4 && !core_reset_synced;
   assign drop = write_strobe && !status_write && !push;
-  assign launch = cross_state == CROSS_IDLE && queue_count != 3'd0 && !core_reset_synced;
-  assign queue_busy = queue_count != 3'd0 || cross_state != CROSS_IDLE;
+  assign launch = !reset && queue_count != 3'd0 && !core_reset_synced && !launched && !write_request && !acknowledge_synced;
+  assign queue_busy = queue_count != 3'd0 || launched || write_request || acknowledge_synced;
 
   always_ff @(posedge cfg_clk) begin
     if (push) begin
@@ -187,32 +180,19 @@ module smg_ring #(
 
   always_ff @(posedge cfg_clk) begin
     if (reset) begin
-      cross_state <= CROSS_IDLE;
-      write_request <= 1'b0;
+      launched <= 1'b0;
     end else begin
-      case (cross_state)
-        CROSS_IDLE: begin
-          if (launch) begin
-            cross_state <= CROSS_LAUNCH;
-          end
-        end
-        CROSS_LAUNCH: begin
-          write_request <= 1'b1;
-          cross_state <= CROSS_WAIT;
-        end
-        CROSS_WAIT: begin
-          if (acknowledge_synced) begin
-            write_request <= 1'b0;
-            cross_state <= CROSS_RELEASE;
-          end
-        end
-        default: begin
-          if (!acknowledge_synced) begin
-            cross_state <= CROSS_IDLE;
-          end
-        end
-      endcase
+      launched <= launch;
     end
+  end
+
+  // The request falls only once the acknowledge is seen, through a ring reset
+  // too, because the core may already hold it in its synchronizer and would
+  // then acknowledge it against the next write. It has no reset of its own,
+  // since the core holds the acknowledge high through a core reset, which
+  // clears it at power-up.
+  always_ff @(posedge cfg_clk) begin
+    write_request <= (launched && !reset) || (write_request && !acknowledge_synced);
   end
 
 endmodule

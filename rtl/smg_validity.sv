@@ -39,7 +39,6 @@ module smg_validity (
   logic [3:0]    destination_pending [16];
   logic [15:0]   session_pending;
   logic          clear_running;
-  logic          clear_geometry;
   logic [3:0]    clear_session;
   logic [7:0]    clear_banks;
   logic [3:0]    clear_count;
@@ -121,7 +120,6 @@ module smg_validity (
       if (clear_start) begin
         clear_running <= 1'b1;
         clear_session <= next_session;
-        clear_geometry <= geometry_pending[next_session];
         for (int k = 0; k < 4; k++) begin
           clear_banks[2 * k] <= geometry_pending[next_session] || destination_pending[next_session][k];
           clear_banks[2 * k + 1] <= geometry_pending[next_session] || destination_pending[next_session][k];
@@ -265,7 +263,10 @@ module smg_validity (
   end
 
   // lookup pipeline
-  assign lookup_zero = geometry_pending[lookup_session] || (clear_running && clear_geometry && clear_session == lookup_session);
+  // A slot whose clear is pending or running reads 0, because the clear
+  // belongs to a frame start that the lookup follows, and events that could
+  // set its bits again wait for the clear.
+  assign lookup_zero = geometry_pending[lookup_session] || destination_pending[lookup_session][lookup_slot] || (clear_running && clear_session == lookup_session && clear_banks[{lookup_slot, 1'b0}]);
 
   always_ff @(posedge clk) begin
     lookup_slot_issued <= lookup_slot;
