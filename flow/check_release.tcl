@@ -7,6 +7,9 @@ proc fail {message} {
   incr ::failures
 }
 
+if {[llength $macro_names] == 0} {
+  fail "the library list holds no macro, so the kit was not found"
+}
 foreach list_name {macro_names macro_lefs macro_libs} {
   foreach entry [set $list_name] {
     foreach macro $withdrawn_macros {
@@ -29,6 +32,10 @@ foreach path $argv {
   close $channel
   regsub -all {/\*.*?\*/} $text {} text
   regsub -all -line {(//|#).*$} $text {} text
+  if {![regexp {\m(module|MACRO|cell)\M} $text]} {
+    fail "$path holds no module, MACRO or cell"
+    continue
+  }
   foreach macro $withdrawn_macros {
     set hits [regexp -all -inline -line "^.*\\m${macro}\\M.*$" $text]
     foreach line [lrange $hits 0 4] {
@@ -44,4 +51,4 @@ if {$failures > 0} {
   puts "release: $failures failures"
   exit 1
 }
-puts "release: PASS, [llength $macro_names] macros in the library list and [llength $argv] files without [join $withdrawn_macros {, }]"
+puts "release: PASS, [llength $macro_names] macros in the library list and [llength $argv] [expr {[llength $argv] == 1 ? "file" : "files"}] without [join $withdrawn_macros {, }]"

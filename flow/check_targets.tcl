@@ -5,6 +5,7 @@ set pending_path signoff/pending
 set target_utilization 52.0
 set target_aspect 1.4
 set max_chain_flops 600
+set top_signal_layer M7
 
 # results
 # A miss whose key (targets.ITEM) stands in the pending list is reported as open and does not fail the
@@ -61,7 +62,13 @@ proc load {path} {
   }
   set db [odb::dbDatabase_create]
   odb::read_db $db $path
-  return [[$db getChip] getBlock]
+  set chip [$db getChip]
+  if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+    puts "targets: FAIL database: $path holds no block"
+    puts "targets: $::passed passed, [expr {$::failed + 1}] failed, $::opened open"
+    exit 1
+  }
+  return [$chip getBlock]
 }
 
 proc microns {block value} {
@@ -72,31 +79,68 @@ proc is_physical {master} {
   return [expr {[$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}]
 }
 
-# floorplan utilization and outline
+# flow settings
+set misses {}
+foreach {name target} [list CORE_UTILIZATION [expr {$target_utilization / 100}] CORE_ASPECT $target_aspect] {
+  if {abs($::env($name) - $target) > 1e-6} {
+    lappend misses "$name is $::env($name), target $target"
+  }
+}
+if {$::env(SCAN_MAX_LENGTH) > $max_chain_flops} {
+  lappend misses "SCAN_MAX_LENGTH is $::env(SCAN_MAX_LENGTH), more than $max_chain_flops"
+}
+if {$::env(MACRO_HALO) <= 0} {
+  lappend misses "MACRO_HALO is $::env(MACRO_HALO), so the macros have no keep-out"
+}
+result settings $misses "CORE_UTILIZATION $::env(CORE_UTILIZATION), CORE_ASPECT $::env(CORE_ASPECT),\
+  SCAN_MAX_LENGTH $::env(SCAN_MAX_LENGTH), MACRO_HALO $::env(MACRO_HALO) um"
+
+# utilization
+# The starting utilization counts the synthesized cells, so a scan flop counts at the area of the flop
+# that the floorplan swapped out for it. The figure with the scan flops is printed alongside.
 set block [load $floorplan_path]
+set db [[$block getChip] getDb]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set cell_area 0.0
+set swapped_area 0.0
 set macro_area 0.0
+set misses {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![is_physical $master]} {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  if {[is_physical $master]} {
+    continue
+  }
+  set swapped_area [expr {$swapped_area + $area}]
+  if {[regexp {^SDF([HL])x([0-9]+)(_.*)$} [$master getName] -> edge drive flavor]} {
+    set twin [$db findMaster DFF${edge}QNx$drive$flavor]
+    if {$twin eq "NULL"} {
+      lappend misses "[$master getName] has no flop without scan in the library"
+      continue
+    }
+    set area [expr {double([$twin getWidth]) * [$twin getHeight]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set misses {}
-if {abs($utilization - $target_utilization) > 1.0} {
+set scan_utilization [expr {100.0 * ($swapped_area + $macro_area) / $core_area}]
+if {$macro_area == 0 || $cell_area == 0} {
+  lappend misses "the floorplan holds no cells or no macros"
+} elseif {abs($utilization - $target_utilization) > 1.0} {
   lappend misses [format "%.2f%% of the core, target %.0f%% +/- 1" $utilization $target_utilization]
 }
-result utilization $misses [format "%.2f%% of a %.1f x %.1f um core (cells %.0f um2, macros %.0f um2)" \
+set square_microns [expr {pow([$block getDbUnitsPerMicron], 2)}]
+result utilization $misses [format "%.2f%% of a %.3f x %.3f um core (cells %.0f um2, macros %.0f um2), %.2f%% with the scan flops" \
   $utilization [microns $block [$core dx]] [microns $block [$core dy]] \
-  [expr {$cell_area / pow([$block getDbUnitsPerMicron], 2)}] [expr {$macro_area / pow([$block getDbUnitsPerMicron], 2)}]]
+  [expr {$cell_area / $square_microns}] [expr {$macro_area / $square_microns}] $scan_utilization]
 
+# outline
 set misses {}
 set figures {}
 foreach {name box} [list core $core die $die] {
@@ -110,7 +154,7 @@ result aspect $misses "height to width [join $figures {, }]"
 
 # placed design
 set block [load $placed_path]
-set tech [[$block getDataBase] getTech]
+set tech [[[$block getChip] getDb] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
@@ -152,6 +196,11 @@ foreach bterm [$block getBTerms] {
     } else {
       dict incr counts $expected
     }
+  }
+}
+dict for {edge count} $counts {
+  if {$count == 0} {
+    lappend misses "no signal pin lies on the $edge edge"
   }
 }
 result pins $misses "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts north] north, [dict get $counts south] south"
@@ -259,57 +308,83 @@ if {[llength $macros] == 0} {
 }
 result macro_orientation $misses "[llength $macros] macros, [expr {$pairs / 2}] facing pairs of pin edges"
 
-# Keep-outs are instance halos, and no placement row enters one.
+# keep-outs
+# The flow keeps cells off a macro by cutting the rows around it (tapcell -halo_width_x/y), not by an
+# instance halo, so the keep-out is the instance halo where there is one and MACRO_HALO otherwise.
+# No row may enter it, and no fixed cell may lie in it.
 set misses {}
-set halos {}
+set keepouts {}
+set setting [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 foreach inst $macros {
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
-    lappend misses "[$inst getName] has no halo"
-    continue
+    set sides [list $setting $setting $setting $setting]
+  } else {
+    set sides [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
   }
-  set sides [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
   if {[tcl::mathfunc::min {*}$sides] <= 0} {
     lappend misses [format "%s has no keep-out on some side (left %.2f, bottom %.2f, right %.2f, top %.2f um)" \
       [$inst getName] {*}[lmap side $sides {microns $block $side}]]
   }
   set box [$inst getBBox]
-  lappend halos $inst [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  lassign $sides left bottom right top
+  lappend keepouts $inst [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+    [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
 }
+set rows 0
 foreach row [$block getRows] {
+  incr rows
   set box [$row getBBox]
-  foreach {inst keepout} $halos {
+  foreach {inst keepout} $keepouts {
     lassign $keepout x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      lappend misses "row [$row getName] enters the halo of [$inst getName]"
+      lappend misses [format "row %s at y = %.3f um enters the keep-out of %s" \
+        [$row getName] [microns $block [$box yMin]] [$inst getName]]
     }
   }
 }
-result halos $misses "[expr {[llength $halos] / 2}] macros with halos, no row inside them"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {macro keepout} $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend misses [format "%s (%s) at (%.3f, %.3f) um lies in the keep-out of %s" [$inst getName] \
+        [[$inst getMaster] getName] [microns $block [$box xMin]] [microns $block [$box yMin]] [$macro getName]]
+    }
+  }
+}
+if {$rows == 0 || [llength $keepouts] == 0} {
+  lappend misses "the database holds no row or no macro"
+}
+result halos $misses [format "%d macros kept %.2f um clear, no row or fixed cell inside" \
+  [expr {[llength $keepouts] / 2}] $::env(MACRO_HALO)]
 
 # routing layers
-set m1 [$tech findLayer M1]
-set m7 [$tech findLayer M7]
+set top_layer [$tech findLayer $top_signal_layer]
 set misses {}
 set lowest [$block getMinRoutingLayer]
 set highest [$block getMaxRoutingLayer]
 if {$highest <= 0} {
   lappend misses "the database holds no routing layer range (set_routing_layers)"
-} else {
-  if {$highest > [$m7 getRoutingLevel]} {
-    lappend misses "signals may route up to [[$tech findRoutingLayer $highest] getName]"
-  }
-  if {$lowest < [$m1 getRoutingLevel]} {
-    lappend misses "signals may route from routing level $lowest"
-  }
+} elseif {$highest > [$top_layer getRoutingLevel]} {
+  lappend misses "signals may route up to [[$tech findRoutingLayer $highest] getName]"
+}
+set clock_highest [$block getMaxLayerForClock]
+if {$clock_highest > [$top_layer getRoutingLevel]} {
+  lappend misses "clocks may route up to [[$tech findRoutingLayer $clock_highest] getName]"
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$m7 getRoutingLevel]} {
-        lappend misses "[$bterm getName] has a pin on [$layer getName]"
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+        lappend misses "[$bterm getName] has a pin on [expr {$layer eq "NULL" ? "no layer" : [$layer getName]}]"
       }
     }
   }
@@ -318,10 +393,12 @@ set range "no range"
 if {$highest > 0} {
   set range "[[$tech findRoutingLayer $lowest] getName] to [[$tech findRoutingLayer $highest] getName]"
 }
-result layers $misses "signals on $range, pins on M7 or below"
+result layers $misses "signals on $range, signal pins on $top_signal_layer or below"
 
-# Every third M7 track carries a routing blockage across the core, evenly spaced, and no power
-# wire covers a reserved track.
+# M7 reservation
+# Every third M7 track carries a routing blockage across the core, evenly spaced, and no supply wire
+# or via covers a reserved track.
+set m7 [$tech findLayer M7]
 set misses {}
 set grid [$block findTrackGrid $m7]
 set half_width [expr {[$m7 getWidth] / 2}]
@@ -340,12 +417,14 @@ foreach obstruction [$block getObstructions] {
 }
 set reserved {}
 set partial {}
+set core_tracks {}
 set index 0
 foreach x $tracks {
   if {$x <= [$core xMin] || $x >= [$core xMax]} {
     incr index
     continue
   }
+  lappend core_tracks $index
   set spans {}
   foreach blockage $blockages {
     lassign $blockage x0 y0 x1 y1
@@ -371,23 +450,11 @@ foreach x $tracks {
   }
   incr index
 }
-set core_tracks 0
-set first ""
-set index 0
-foreach x $tracks {
-  if {$x > [$core xMin] && $x < [$core xMax]} {
-    incr core_tracks
-    if {$first eq ""} {
-      set first $index
-    }
-  }
-  incr index
-}
 if {[llength $reserved] == 0} {
   lappend misses "no M7 track carries a blockage across the core"
 } else {
   set phase [expr {[lindex $reserved 0] % 3}]
-  for {set index $first} {$index < $first + $core_tracks} {incr index} {
+  foreach index $core_tracks {
     set blocked [expr {$index in $reserved}]
     if {$index % 3 == $phase && !$blocked} {
       lappend misses [format "M7 track %d at x = %.3f um is not blocked" $index [microns $block [lindex $tracks $index]]]
@@ -404,22 +471,27 @@ foreach index $reserved {
   lappend reserved_x [lindex $tracks $index]
 }
 set covered 0
+set supply_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
+      set shapes {}
       if {[$sbox isVia]} {
-        set shapes {}
-        foreach shape [$sbox getViaBoxes] {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] via_x via_y
+        foreach shape [$via getBoxes] {
           if {[$shape getTechLayer] eq $m7} {
-            lappend shapes [list [$shape xMin] [$shape xMax]]
+            lappend shapes [list [expr {$via_x + [$shape xMin]}] [expr {$via_x + [$shape xMax]}]]
           }
         }
       } elseif {[$sbox getTechLayer] eq $m7} {
-        set shapes [list [list [$sbox xMin] [$sbox xMax]]]
-      } else {
-        continue
+        lappend shapes [list [$sbox xMin] [$sbox xMax]]
       }
       foreach shape $shapes {
+        incr supply_shapes
         lassign $shape x0 x1
         foreach x $reserved_x {
           if {$x0 < $x + $half_width && $x1 > $x - $half_width} {
@@ -436,7 +508,8 @@ foreach net [$block getNets] {
 if {$covered > 10} {
   lappend misses "[expr {$covered - 10}] more M7 supply shapes cover reserved tracks"
 }
-result m7_tracks $misses "[llength $reserved] of $core_tracks M7 tracks in the core reserved, every third"
+result m7_tracks $misses "[llength $reserved] of [llength $core_tracks] M7 tracks in the core reserved, every third,\
+  clear of $supply_shapes M7 supply shapes"
 
 # scan chains
 # A chain is followed from scan_in[i] through the SI pins of scan flops, across buffers and inverters,
@@ -581,6 +654,9 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
 }
 if {$chains == 0} {
   lappend misses "the design has no scan_in port"
+}
+if {$scan_flops == 0} {
+  lappend misses "the design has no scan flop"
 }
 if {$on_chains != $scan_flops} {
   lappend misses "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"

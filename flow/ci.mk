@@ -1,22 +1,59 @@
 CI_JOBS ?= 4
+CI_DIR = $(BUILD)/ci
 
-# Every step runs even after a failure, so that one landing shows all of them, and the count decides.
-ci:
-	@passed=0; failed=0; \
-	step() { echo "ci: $$*"; if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAILED $$*"; fi; }; \
-	step signoff run signoff/smg.toml -j $(CI_JOBS) --only lock,design,bench; \
-	step $(MAKE) test; \
-	step $(MAKE) ci-flow; \
-	step signoff run signoff/smg.toml -j $(CI_JOBS) --early build/smg/place_global.odb; \
-	step $(MAKE) check-targets; \
-	step sh tests/check_targets_bad.sh; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+.PHONY: test ci check-targets
 
-TARGETS_FLOORPLAN ?= build/smg/floorplan.odb
-TARGETS_PLACED ?= build/smg/place_global.odb
+test:
+	tb/unit/run.sh
+
+FLOORPLAN_DB ?= $(BUILD)/floorplan.odb
+PLACED_DB ?= $(BUILD)/place_global.odb
 
 check-targets:
-	FLOORPLAN_DB=$(TARGETS_FLOORPLAN) PLACED_DB=$(TARGETS_PLACED) openroad -no_init -no_splash -exit -threads $(CI_JOBS) flow/check_targets.tcl
+	FLOORPLAN_DB=$(FLOORPLAN_DB) PLACED_DB=$(PLACED_DB) $(OPENROAD) flow/check_targets.tcl
 
-.PHONY: ci check-targets
+# A step's output goes to its own log, and its verdict and time to the results file.
+define ci_step
+step() { \
+  local name=$$1 began=$$(date +%s) verdict seconds; \
+  shift; \
+  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  seconds=$$(( $$(date +%s) - began )); \
+  echo "$$name $$verdict $$seconds" >> $(CI_DIR)/results; \
+  echo "ci: $$verdict $$name in $$seconds s"; \
+}
+endef
+
+CI_STEPS := function test flow early targets targets_bad release_bad
+
+# The functional checks and the flow run side by side, each lane a sequence of steps. Every step runs
+# even after a failure, so that one landing shows all of them, and the count decides.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(ci_step); \
+	start=$$(date +%s); \
+	{ \
+	  step function signoff run signoff/smg.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/signoff; \
+	  step test $(MAKE) --no-print-directory test; \
+	} & \
+	step flow $(MAKE) --no-print-directory ci-flow; \
+	step early signoff run signoff/smg.toml -j $(CI_JOBS) --early $(BUILD)/place_global.odb --out $(CI_DIR)/early; \
+	step targets $(MAKE) --no-print-directory check-targets; \
+	step targets_bad sh tests/check_targets_bad.sh $(BUILD)/floorplan.odb $(BUILD)/place_global.odb $(CI_DIR)/targets_bad; \
+	step release_bad sh tests/check_release_bad.sh $(CI_DIR)/release_bad; \
+	wait; \
+	for name in $(CI_STEPS); do \
+	  echo; echo "ci: output of $$name"; \
+	  cat $(CI_DIR)/$$name.log 2>/dev/null || echo "ci: $$name left no output"; \
+	done; \
+	echo; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+	  line=$$(grep "^$$name " $(CI_DIR)/results || echo "$$name FAIL -"); \
+	  set -- $$line; \
+	  printf 'ci: %-12s %-5s %s s\n' $$1 $$2 $$3; \
+	  if [ "$$2" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

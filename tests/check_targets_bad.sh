@@ -1,14 +1,42 @@
 #!/bin/sh
-# The target check must fail on a copy of the floorplan in which src_valid is moved to the east edge.
+# Every group of the target check must fail on a copy of the design that misses its target.
 set -u
-database=${1:-build/smg/floorplan.odb}
-work=build/check_targets_bad
+floorplan=${1:-build/smg/floorplan.odb}
+placed=${2:-build/smg/place_global.odb}
+work=${3:-build/check_targets_bad}
 mkdir -p "$work"
 
-cat > "$work/move_pin.tcl" <<'TCL'
-read_db $::env(SOURCE_DB)
-set block [ord::get_db_block]
+cat > "$work/spoil.tcl" <<'TCL'
+proc open_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
+}
+
+proc macro {block pattern} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro matches $pattern"
+}
+
+# square core
+set block [open_block $::env(FLOORPLAN_DB)]
+set core [$block getCoreArea]
+set square [odb::Rect]
+$square init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + [$core dx]}]
+$block setCoreArea $square
+odb::write_db [$block getDb] $::env(BAD_FLOORPLAN_DB)
+
+set block [open_block $::env(PLACED_DB)]
+set tech [[$block getDb] getTech]
 set die [$block getDieArea]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+
+# pin on the wrong edge
 set bpin [lindex [[$block findBTerm src_valid] getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
 set layer [$box getTechLayer]
@@ -17,20 +45,95 @@ set height [$box getDY]
 set bottom [$box yMin]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] $bottom [$die xMax] [expr {$bottom + $height}]
-write_db $::env(BAD_DB)
+
+# bank facing away from its partner
+set bank [macro $block {^u_validity\.bank\\?\[0\\?\]}]
+set corner [$bank getLocation]
+$bank setPlacementStatus PLACED
+$bank setOrient R0
+$bank setLocation {*}$corner
+$bank setPlacementStatus FIRM
+
+# fixed cell in a keep-out
+set line [[macro $block {^u_neighbor\.}] getBBox]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[$line xMin] - $micron}] [$line yMin]
+    $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# signals up to M9
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer M9] getRoutingLevel]
+
+# one reserved track opened near the middle of the core
+set m7 [$tech findLayer M7]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set opened ""
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box xMin] > $middle} {
+    if {$opened eq "" || [$box xMin] < [lindex $opened 0]} {
+      set opened [list [$box xMin] $obstruction]
+    }
+  }
+}
+odb::dbObstruction_destroy [lindex $opened 1]
+
+# chains run together
+proc join_chains {block first second} {
+  set out [$block findBTerm scan_out\[$first\]]
+  set tail [$out getNet]
+  $out disconnect
+  foreach iterm [[[$block findBTerm scan_in\[$second\]] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+  }
+}
+join_chains $block 0 1
+join_chains $block 2 3
+
+odb::write_db [$block getDb] $::env(BAD_PLACED_DB)
 TCL
 
-SOURCE_DB=$database BAD_DB=$work/bad.odb openroad -no_init -no_splash -exit "$work/move_pin.tcl" >"$work/move_pin.log" 2>&1 || {
-  echo "check_targets_bad: FAIL, the pin could not be moved (see $work/move_pin.log)"
+FLOORPLAN_DB=$floorplan PLACED_DB=$placed BAD_FLOORPLAN_DB=$work/floorplan.odb BAD_PLACED_DB=$work/placed.odb \
+  openroad -no_init -no_splash -exit "$work/spoil.tcl" > "$work/spoil.log" 2>&1 || {
+  tail -5 "$work/spoil.log"
+  echo "check_targets_bad: FAIL, the bad copies could not be made (see $work/spoil.log)"
   exit 1
 }
 
-FLOORPLAN_DB=$work/bad.odb PLACED_DB=$work/bad.odb openroad -no_init -no_splash -exit flow/check_targets.tcl >"$work/check.log" 2>&1
+make --no-print-directory -s check-targets FLOORPLAN_DB=$work/floorplan.odb PLACED_DB=$work/placed.odb \
+  CORE_ASPECT=1.3 SCAN_MAX_LENGTH=700 > "$work/check.log" 2>&1
 status=$?
-if [ $status -ne 0 ] && grep -q "FAIL pins: src_valid lies on east" "$work/check.log"; then
-  grep "FAIL pins" "$work/check.log"
-  echo "check_targets_bad: PASS, the moved pin fails the check"
+cat "$work/check.log"
+
+missing=0
+for expected in \
+  "FAIL settings: CORE_ASPECT is 1.3, target 1.4" \
+  "FAIL settings: SCAN_MAX_LENGTH is 700, more than 600" \
+  "FAIL utilization: 72" \
+  "FAIL aspect: core height to width 1.000" \
+  "FAIL pins: src_valid lies on east" \
+  "FAIL macro_orientation: u_validity.bank.*0.* (fakeram_256x64, R0) has its pins on the west edge" \
+  "FAIL halos: .* (TAPCELL_ASAP7_75t_L) at .* lies in the keep-out of u_neighbor" \
+  "FAIL layers: signals may route up to M9" \
+  "FAIL m7_tracks: M7 track [0-9]* at x = [0-9.]* um is not blocked" \
+  "FAIL scan_chains: chain 0 mixes clocks" \
+  "FAIL scan_chains: chain 2 holds [0-9]* flops, more than 600"; do
+  if ! grep -q "targets: $expected" "$work/check.log"; then
+    echo "check_targets_bad: no line matches '$expected'"
+    missing=$((missing + 1))
+  fi
+done
+if [ $status -ne 0 ] && [ $missing -eq 0 ]; then
+  echo "check_targets_bad: PASS, every group fails on its bad copy"
   exit 0
 fi
-echo "check_targets_bad: FAIL, the check did not report the moved pin (exit $status, see $work/check.log)"
+echo "check_targets_bad: FAIL (exit $status, $missing expected lines missing)"
 exit 1
