@@ -90,13 +90,17 @@ module smg_config (
         threshold[16 * s +: 16] <= 16'd0;
       end
     end else if (session_write) begin
-      case (captured_address[2:0])
-        3'd0: width_blocks[8 * session +: 8] <= width_clamped;
-        3'd1: height_blocks[8 * session +: 8] <= height_clamped;
-        3'd2: threshold[16 * session +: 8] <= captured_data;
-        3'd3: threshold[16 * session + 8 +: 8] <= captured_data;
-        default: ;
-      endcase
+      for (int s = 0; s < 16; s++) begin
+        if (session == 4'(s)) begin
+          case (captured_address[2:0])
+            3'd0: width_blocks[8 * s +: 8] <= width_clamped;
+            3'd1: height_blocks[8 * s +: 8] <= height_clamped;
+            3'd2: threshold[16 * s +: 8] <= captured_data;
+            3'd3: threshold[16 * s + 8 +: 8] <= captured_data;
+            default: ;
+          endcase
+        end
+      end
     end
   end
 

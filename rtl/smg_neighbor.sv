@@ -285,9 +285,15 @@ module smg_neighbor
 
   always_comb begin
     row_word_left = row_word;
-    row_word_left[2*(current.column[4:0]-5'd1) +: 2] = left_final;
     row_word_last = row_word;
-    row_word_last[2*current.column[4:0] +: 2] = last_final;
+    for (int i = 0; i < 32; i++) begin
+      if (current.column[4:0] == 5'(i + 1)) begin
+        row_word_left[2*i +: 2] = left_final;
+      end
+      if (current.column[4:0] == 5'(i)) begin
+        row_word_last[2*i +: 2] = last_final;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

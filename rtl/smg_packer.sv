@@ -50,9 +50,17 @@ module smg_packer
   always_comb begin
     assembly_next = assembly;
     if (item_kind == ITEM_WORD) begin
-      assembly_next[64*item_position[5] +: 64] = item_data;
+      for (int i = 0; i < 2; i++) begin
+        if (item_position[5] == 1'(i)) begin
+          assembly_next[64*i +: 64] = item_data;
+        end
+      end
     end else begin
-      assembly_next[2*item_position +: 2] = item_data[1:0];
+      for (int i = 0; i < 64; i++) begin
+        if (item_position == 6'(i)) begin
+          assembly_next[2*i +: 2] = item_data[1:0];
+        end
+      end
     end
   end
 

@@ -41,6 +41,7 @@ module smg_ring #(
   logic         overrun;
   logic         queue_busy;
   logic         launched;
+  logic         raise;
 
   logic         acknowledge_synced;
   logic         core_reset_synced;
@@ -178,11 +179,15 @@ module smg_ring #(
     end
   end
 
+  // A launched write waits while the core is seen in reset or its acknowledge
+  // is high, so that its request never rises into the acknowledge hold.
+  assign raise = launched && !core_reset_synced && !acknowledge_synced;
+
   always_ff @(posedge cfg_clk) begin
     if (reset) begin
       launched <= 1'b0;
     end else begin
-      launched <= launch;
+      launched <= launch || (launched && !raise);
     end
   end
 
@@ -192,7 +197,7 @@ module smg_ring #(
   // since the core holds the acknowledge high through a core reset, which
   // clears it at power-up.
   always_ff @(posedge cfg_clk) begin
-    write_request <= (launched && !reset) || (write_request && !acknowledge_synced);
+    write_request <= (raise && !reset) || (write_request && !acknowledge_synced);
   end
 
 endmodule
