@@ -79,12 +79,73 @@ Units and pipeline
 
 The transform array never stalls. A sub-block needs 14 adder levels: three of
 row butterflies, three of column butterflies, the absolute value, six for the
-sum of 64 terms, and the threshold compare. A beat accepted at the port at edge
-0 sits in the pin register, reaches the difference and exact-match register at
-edge 1, and passes seven stages of two levels each (edges 2 to 8), with the sum
-tree in carry-save form. The registered classification loads at edge 9, two
-cycles inside the bound of 11, which leaves room for one more stage if placed
-timing asks for it.
+sum of 64 terms, and the threshold compare. The sum tree stays in carry-save
+form up to the final adder. At ``LANES`` = 32 the array takes each beat in two
+halves, one cycle apart, and every register from the column butterflies on
+loads with the second half. Sum levels 5 to 8 then share one stage to win that
+cycle back. The table gives the edge at which each register loads for a beat
+whose pair enters the array in the cycle after the port accepts it, with that
+acceptance at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - logic in front of it
+     - edge at 64 lanes
+     - edge at 32 lanes
+   * - pin register
+     - none
+     - 0
+     - 0
+   * - differences and exact match (``lower_1``, ``upper_1``, ``exact_1``)
+     - skid buffer select, subtraction, 512-bit compare
+     - 1
+     - 1, and 2 for ``lower_1``
+   * - ``transform_2``
+     - row butterflies 1 and 2
+     - 2
+     - 2 and 3
+   * - ``transform_3``
+     - row butterfly 3, column butterfly 1
+     - 3
+     - 3 and 4
+   * - ``lower_4``, ``upper_4``
+     - column butterfly 2
+     - 4
+     - 4 and 5
+   * - ``partial_5``
+     - column butterfly 3 with the absolute value, sum level 1
+     - 5
+     - 6
+   * - ``partial_6``
+     - sum levels 2 to 4
+     - 6
+     - 7
+   * - ``partial_7``
+     - sum levels 5 to 7
+     - 7
+     - not present
+   * - ``partial_8``
+     - sum level 8 (levels 5 to 8 at 32 lanes)
+     - 8
+     - 8
+   * - ``out_exact``, ``out_low``
+     - final adder, whose sign is the threshold compare
+     - 9
+     - 9
+
+A pair waits in the join only while the array still holds the previous pair
+(one cycle at 32 lanes) or while the input streams realign after a core reset.
+In the realignment the later of the two first beats of a CTU row is accepted at
+edge 0 and marks its stream at edge 1, joining starts at edge 2, and the pair
+reaches the difference register at edge 3. A wait never grows from one pair to the next,
+because each stream accepts a beat at most every other cycle at 32 lanes and at
+most every cycle at 64, which is exactly the rate at which the array takes
+pairs. The realignment wait of two cycles is therefore the longest, and it lasts
+for the following pairs until either stream leaves a gap. The registered
+classification loads 9 to 11 cycles after the later input beat at both widths,
+which uses the whole bound of 11.
 
 The input streams stop only for the credit that the packer returns, for a core
 reset and for the validity clear that follows it. At ``LANES`` = 64 a block takes
@@ -95,9 +156,7 @@ block takes 24 cycles.
 every 12 cycles needs ``LANES`` = 64. The first synthesis gave 61,621 cells at
 ``LANES`` = 64 and 56,216 at ``LANES`` = 32, so 32 lies nearer to the planned size
 of about 50,000 cells and is the value built. The block then takes one block
-every 24 cycles, the lower end of the range that the requirements accept. At 32
-lanes the count starts at the sub-block's second half, and the registered
-classification loads at edge 10 after it.
+every 24 cycles, the lower end of the range that the requirements accept.
 
 Memories
 --------
@@ -259,7 +318,7 @@ Budgets
    * - validity read
      - 240 ps access, wire, 2:1 select and setup, about 400 ps of 882
    * - classification latency
-     - edge 10 at 32 lanes (9 at 64), 11 allowed
+     - 9 to 11 cycles at both widths, 11 allowed
 
 ``map_ready`` drives the load enable of the map output register, about 140
 flops through a buffer tree, which needs about 150 ps of its 427 ps at SS. A

@@ -36,7 +36,6 @@ module smg_dta #(
   logic                   clock_4;
   logic                   clock_5;
   logic                   clock_6;
-  logic                   clock_7;
   logic                   clock_8;
   logic                   clock_9;
 
@@ -106,7 +105,6 @@ module smg_dta #(
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
-      valid_7 <= 1'b0;
       valid_8 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
@@ -116,7 +114,6 @@ module smg_dta #(
       valid_4 <= last_3;
       valid_5 <= valid_4;
       valid_6 <= valid_5;
-      valid_7 <= valid_6;
       valid_8 <= valid_7;
       out_valid <= valid_8;
     end
@@ -370,18 +367,39 @@ module smg_dta #(
     .results (level_7)
   );
 
-  smg_clock_gate u_gate_7 (
-    .clk        (clk),
-    .enable     (valid_6),
-    .test_enable(scan_en),
-    .gated_clk  (clock_7)
-  );
+  // at 32 lanes sum levels 5 to 8 share one stage to win back the cycle of the
+  // second half. A pair can wait two cycles in the join after a core reset,
+  // and the latency bound has no room for both.
+  if (PASSES == 2) begin : gen_merged_sum
+    assign valid_7 = valid_6;
+    assign partial_7 = level_7;
+    assign correction_7 = correction_6[31:30];
+    assign exact_7 = exact_6;
+    assign tag_7 = tag_6;
+  end else begin : gen_sum_stage_7
+    logic clock_7;
 
-  always_ff @(posedge clock_7) begin
-    partial_7 <= level_7;
-    correction_7 <= correction_6[31:30];
-    exact_7 <= exact_6;
-    tag_7 <= tag_6;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_7 <= 1'b0;
+      end else begin
+        valid_7 <= valid_6;
+      end
+    end
+
+    smg_clock_gate u_gate_7 (
+      .clk        (clk),
+      .enable     (valid_6),
+      .test_enable(scan_en),
+      .gated_clk  (clock_7)
+    );
+
+    always_ff @(posedge clock_7) begin
+      partial_7 <= level_7;
+      correction_7 <= correction_6[31:30];
+      exact_7 <= exact_6;
+      tag_7 <= tag_6;
+    end
   end
 
   // sum level 8

@@ -217,8 +217,8 @@ module smg_stream_in
 
     // The ready register acts one cycle late, so it stays high only while
     // both the beat in the pin register and one more beat would still fit.
-    // At 32 lanes it also alternates with the array, so that no beat waits
-    // long enough to break the classification latency.
+    // At 32 lanes it also alternates, so that a stream never offers beats
+    // faster than the array takes pairs and a wait in the join never grows.
     assign ready_next[s] = store_ready && credit && 3'(count_next[s]) + 3'(ready_port[s]) <= 3'd1 && (LANES == 64 || !ready_port[s]);
 
     always_ff @(posedge clk) begin
