@@ -24,7 +24,8 @@ after the RTL had started; each of them held for the plan and changed it.
        rule on final decisions would demote every static region next to
        damage. The exposure is stated in the specification and the
        integration notes.
-     - bench case ``r1`` (map 00 00 10 10)
+     - bench run ``neighbor``, case ``r1`` (blocks 4 to 7 of the row leave as
+       00 00 10 10)
    * - R2
      - Block (k-1, 100) damaged and (k, 100) a candidate. If row k overwrites
        the stored 00 with 10, block (k+1, 100) reads a candidate and (k, 100)
@@ -33,7 +34,8 @@ after the RTL had started; each of them held for the plan and changed it.
      - The line buffer keeps four codes; 11 marks a candidate already demoted
        by its upper or side neighbors, and the row below reads 1x as a
        candidate.
-     - bench case ``r2``
+     - bench run ``neighbor``, case ``r2`` (damage in rows 2 and 3; the
+       candidates two rows below leave as 10)
    * - R3
      - Rectangles and commit of each frame arrive just after it starts, so
        without frame numbers a frame is judged with the previous frame's list.
@@ -41,34 +43,41 @@ after the RTL had started; each of them held for the plan and changed it.
      - Rectangles and commits name their frame. A list applies only to its
        frame, a frame without its list is fully damaged, and a late list is
        discarded.
-     - bench case ``r3`` (late, early and two-ahead commits)
+     - bench run ``damage``, case ``r3`` (a late list, lists two frames ahead
+       into a busy and a free buffer, a rectangle after its commit, a list
+       for a past frame)
    * - R4
      - Nine rectangles in one frame; discarding the frame on overflow codes
        all 32,400 blocks.
      - moderate
      - A ninth or later rectangle widens the eighth entry to the bounding box
        of both.
-     - bench case ``r4`` (twelve rectangles)
+     - bench run ``damage``, case ``r4`` (twelve rectangles for one frame,
+       once spaced and once back to back)
    * - R5
      - Six stages of two adder levels hold only four of the six sum levels.
      - moderate
-     - Seven stages with a carry-save sum tree; classification at edge 9 of
-       the 11 allowed.
-     - latency unit test
+     - A carry-save sum tree. The classification loads 8 cycles after the
+       array takes a pair, and 9 to 11 cycles after the later beat at the
+       ports, including the join wait after a core reset.
+     - unit benches ``classify_tb`` (at the array's ports) and
+       ``latency_tb`` (from the block's ports), run by ``tb/unit/run.sh``
    * - R6
      - A registered ``map_ready`` sends a beat twice.
      - serious
      - ``map_ready`` drives the load enable of the output register through a
        buffer tree, an exception to the port rule.
-     - bench run ``backpressure``; the ``map_ready`` path in the SS timing
-       report
+     - bench run ``backpressure`` (every beat once and in order, held while
+       ``map_valid`` is high); the ``map_ready`` path in the SS timing report
    * - R7
      - Ring writes arrive faster than the four-phase exchange, and during the
        validity clear, and are lost or overwrite the held write.
      - serious
      - A four-entry write queue in the ring domain, data held without reset and
        captured on the synchronized request, a sticky overrun bit.
-     - bench cases ``r7`` and run ``ring_reset``
+     - bench run ``ring_reset``, case ``r7`` (back-to-back writes, a ring
+       reset in mid-write); run ``core_reset`` (a write dropped during the
+       core reset, and writes during the validity clear)
    * - R8
      - A ready output from a flop with a synchronous reset stays high at the
        edge where reset asserts, so the sender counts a transfer that the block
@@ -76,27 +85,31 @@ after the RTL had started; each of them held for the plan and changed it.
      - serious
      - Each ready output and ``map_valid`` passes one AND cell with the
        domain's retimed reset.
-     - bench runs ``core_reset`` and ``ring_reset``
+     - bench run ``core_reset``, case ``r8`` (resets 5, 450 and 904 ps after
+       an edge in mid-traffic, with beats and events waiting when the ready
+       outputs rise); run ``ring_reset`` (bytes again from the third
+       ``cfg_clk`` edge)
    * - R9
      - A loss and a completion on one validity word back to back; the second
        read comes before the first write and undoes it.
      - serious
      - The merged word waits in its own register, and no word is read while a
        write to it is pending.
-     - bench case ``r9``
+     - bench run ``validity``, case ``r9``
    * - R10
      - A session changes from 1920x1080 to 3840x2160 with valid bits set;
        CTU 60 now names another place.
      - moderate
      - A new geometry clears the session's words in all eight banks, and its
        lookups read 0 until the clear ends.
-     - bench case ``r10``
+     - bench run ``validity``, case ``r10``
    * - R11
      - CTU row 5 followed by row 7 pairs the wrong block rows.
      - moderate
      - Each session expects its next CTU row. A row out of order, or an early
        row 0, counts its missing neighbors as coded and sets a sticky bit.
-     - bench case ``r11``
+     - bench run ``neighbor``, case ``r11`` (a skipped CTU row, a frame cut
+       short, a repeated row); runs ``random_gaps`` and ``random_dense``
    * - R12
      - A 0.16 um M7 strap with its spacing covers a reserved M7 track.
      - moderate
@@ -112,7 +125,8 @@ after the RTL had started; each of them held for the plan and changed it.
      - ``ref_first`` marks the reference stream's CTU rows. After a core reset
        each stream discards up to its own marker, and a stream that discarded
        a whole row more than the other waits for one more marker on the other.
-     - bench run ``core_reset``
+     - bench run ``core_reset``, case ``r13`` (the source two beats ahead
+       across a marker, then the reference)
    * - R14
      - A loss clears CTU 7 in slots 0 and 1, and the completion of a frame that
        started before the loss then sets it again in slot 1, over a CTU that
@@ -121,7 +135,7 @@ after the RTL had started; each of them held for the plan and changed it.
      - Completions name their frame. A loss, a new geometry and a core reset
        set a per-session barrier, and completions of frames before it are
        dropped.
-     - bench case ``r14``
+     - bench run ``validity``, case ``r14``
    * - R15
      - The reset synchronizer asserts asynchronously, so the ready outputs and
        ``map_valid`` fall inside the neighbor's setup window.
@@ -129,7 +143,9 @@ after the RTL had started; each of them held for the plan and changed it.
      - Two plain flops retime the core reset, so it also asserts
        synchronously, and they drive both the AND cells and the synchronous
        resets.
-     - bench run ``core_reset`` (outputs sampled around every edge)
+     - every bench run samples the ready outputs and ``map_valid`` 1 ps after
+       and 1 ps before each ``clk`` edge; run ``core_reset``, cases ``r8``,
+       ``r13`` and ``r15``, drops ``rst_n`` 5 to 904 ps after an edge
    * - R16
      - A slot is overwritten by a new frame while its old bits stay set, so
        the next frame that references the slot skips against the old picture
@@ -137,7 +153,7 @@ after the RTL had started; each of them held for the plan and changed it.
      - serious
      - ``src_dest_slot`` names the frame's destination slot, whose bits are
        cleared for the session when the frame starts.
-     - bench case ``r16``
+     - bench run ``validity``, case ``r16``
 
 The first round also worked through and found sound the macro area and the
 core size at 52%, the west pin count, the pin counts beside the macro block,

@@ -6,6 +6,7 @@ CI_DIR = $(BUILD)/ci
 test:
 	tb/unit/run.sh
 	tb/ring/run.sh
+	tests/xcheck/run.sh
 
 FLOORPLAN_DB ?= $(BUILD)/floorplan.odb
 PLACED_DB ?= $(BUILD)/place_global.odb

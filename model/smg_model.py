@@ -123,6 +123,36 @@ def difference_near(rng, target):
     raise RuntimeError('no difference pattern for sum %d' % target)
 
 
+# The array folds the last column butterfly into a maximum: pair p holds the partial sums of
+# rows 0 to 3 (first) and rows 4 to 7 (second) of coefficients p and p + 32.
+def pair_values(differences):
+    c = coefficients(differences)
+    return [((c[p] + c[p + 32]) // 2, (c[p] - c[p + 32]) // 2) for p in range(32)]
+
+
+# a pair whose two magnitudes differ by one, with the negative one even: the compare of the
+# maximum then rests on bit 1 of its one's-complement magnitude
+def difference_tight(rng, target, pair, swap):
+    for _ in range(200000):
+        d = [0] * 64
+        for _ in range(rng.randint(1, 4)):
+            d[rng.randrange(64)] += rng.choice((-2, -1, 1, 2))
+        first, second = pair_values(d)[pair]
+        if swap:
+            first, second = second, first
+        if first < 0 and first % 2 == 0 and second == -first - 1 and \
+                sum(abs(x) for x in coefficients(d)) == target:
+            return d
+    raise RuntimeError('no tight pattern for pair %d' % pair)
+
+
+# a single Hadamard basis function: one coefficient of 64 times the amplitude
+def difference_basis(index, amplitude):
+    u = index % 8
+    v = index // 8
+    return [amplitude * SIGN[v][y] * SIGN[u][x] for y in range(8) for x in range(8)]
+
+
 # events
 
 def event_rect(session, frame, x0, y0, x1, y1, junk=0):
@@ -508,7 +538,8 @@ class Case:
         self.resets = []
         self.tags = ['run']
         self.tag = 0
-        self.settings = dict(src_gap=0, ref_gap=0, evt_gap=0, map_off=0, map_on=65535, figure=0)
+        self.settings = dict(src_gap=0, ref_gap=0, evt_gap=0, map_off=0, map_on=65535, figure=0,
+                             test_mode_reset=0)
         self.palette = [self.random_bytes() for _ in range(96)]
         self.geometry = {}
         self.waiting = {}
@@ -533,6 +564,13 @@ class Case:
         if name not in self.tags:
             self.tags.append(name)
         self.tag = self.tags.index(name)
+
+    def tagged(self, name, rows):
+        if name not in self.tags:
+            self.tags.append(name)
+        for row in rows:
+            row.tag = self.tags.index(name)
+        return rows
 
     def threshold_of(self, session):
         return self.geometry[session][2]
@@ -585,6 +623,14 @@ class Case:
             offset = self.rng.choice((-2, -1, 0, 1, 2, 3))
         target = threshold + offset
         return target - (target & 1)
+
+    def block_difference(self, difference, sub=None):
+        sub = self.rng.randrange(12) if sub is None else sub
+        source = []
+        for d in difference:
+            source.append(self.rng.randint(max(0, d), min(255, 255 + d)))
+        reference = bytes(s - d for s, d in zip(source, difference))
+        return self.block_with(sub, bytes(source), reference)
 
     def block_probe_low(self, threshold, offset=None, sub=None):
         sub = self.rng.randrange(12) if sub is None else sub
@@ -932,6 +978,7 @@ class Case:
         plan[14] = self.settings['figure']
         plan[15] = 20000 + 3 * len(self.beats) + 600 * len(ring) + 2000 * len(self.resets)
         plan[16] = segments[0][1]
+        plan[17] = self.settings['test_mode_reset']
         for i, reset in enumerate(self.resets):
             base = 32 + 16 * i
             phase = reset['phase']
@@ -1000,14 +1047,14 @@ def painter_mixed(case, session, changed=0.05, probes=0.15, low=0.05, rects=()):
     return paint
 
 
-def send_list(case, session, frame, rects, commit=True, deadline=None, junk=True):
+def send_list(case, session, frame, rects, commit=True, deadline=None, junk=True, delay=24):
     for x0, y0, x1, y1 in rects:
         case.event(event_rect(session, frame, x0, y0, x1, y1,
                               case.rng.getrandbits(20) if junk else 0),
-                   deadline=('frame', session) if deadline is None else deadline)
+                   deadline=('frame', session) if deadline is None else deadline, delay=delay)
     if commit:
         case.event(event_commit(session, frame, case.rng.getrandbits(52) if junk else 0),
-                   deadline=('frame', session) if deadline is None else deadline)
+                   deadline=('frame', session) if deadline is None else deadline, delay=delay)
 
 
 def complete(case, session, frame, dest, first, last, deadline=None, gate=None):
@@ -1165,9 +1212,8 @@ def case_damage():
     case.interleave([frame_of(5, 0, 0, 1, lambda: send_list(case, 5, 1, [(2, 1, 4, 2), (10, 5, 255, 255)])),
                      frame_of(13, 0, 0, 1, lambda: send_list(case, 13, 1, [(3, 2, 3, 3)]))])
 
-    # r3: a list for frame 3 two frames ahead finds frame 1 in its buffer
-    case.use_tag('r3')
-
+    # Each tag marks the frames whose map shows the case. r3: a list for frame 3 two frames ahead
+    # finds frame 1 in its buffer
     def during_1():
         send_list(case, 5, 3, [(0, 0, 0, 0)])
         send_list(case, 13, 3, [(0, 0, 0, 0)])
@@ -1175,6 +1221,8 @@ def case_damage():
                      frame_of(13, 1, 1, 2, lambda: send_list(case, 13, 2, []), rects=[(3, 2, 3, 3)])])
 
     # r3: frame 2 of session 5 gets its list only after it started
+    case.use_tag('r3')
+
     def during_2():
         send_list(case, 5, 2, [(1, 1, 1, 1)])
         send_list(case, 5, 3, [(6, 6, 7, 7)])
@@ -1183,7 +1231,6 @@ def case_damage():
     case.interleave([frame_of(5, 2, 2, 3, during_2), frame_of(13, 2, 2, 3)])
 
     # r4: twelve rectangles for frame 4, three of them empty; r3: a list two frames ahead into a free buffer
-    case.use_tag('r4')
     twelve = [(1, 1, 0, 0), (3, 0, 3, 0), (5, 5, 4, 4), (0, 7, 0, 7), (9, 9, 2, 2), (2, 3, 2, 3),
               (11, 0, 11, 1), (4, 6, 4, 6), (6, 2, 6, 2), (8, 4, 8, 4), (7, 7, 7, 7), (4, 5, 5, 5)]
 
@@ -1196,7 +1243,7 @@ def case_damage():
     case.interleave([frame_of(5, 3, 3, 0, during_3, rects=[(6, 6, 7, 7)]), frame_of(13, 3, 3, 0)])
 
     # r3: a rectangle after its frame's commit, and a list for a past frame
-    case.use_tag('r3')
+    case.use_tag('r4')
 
     def during_4():
         send_list(case, 5, 5, [(0, 0, 2, 2)])
@@ -1206,11 +1253,17 @@ def case_damage():
     case.interleave([frame_of(5, 4, 0, 1, during_4, rects=twelve[:7] + [(4, 5, 11, 7)]),
                      frame_of(13, 4, 0, 1)])
 
+    # r4: twelve rectangles back to back, so that each merge into the eighth entry reads it while
+    # the merge before is still being written
+    spread = [(0, 0, 0, 0), (11, 0, 11, 0), (0, 7, 0, 7), (11, 7, 11, 7), (1, 0, 1, 0), (10, 0, 10, 0),
+              (1, 7, 1, 7), (5, 3, 5, 3), (2, 3, 2, 3), (5, 6, 5, 6), (9, 3, 9, 3), (5, 1, 5, 1)]
+
     def during_5():
-        send_list(case, 5, 6, [])
+        send_list(case, 5, 6, spread, delay=0)
         send_list(case, 13, 6, [(0, 0, 255, 0)])
+    case.use_tag('r3')
     case.interleave([frame_of(5, 5, 1, 2, during_5), frame_of(13, 5, 1, 2)])
-    case.use_tag('static')
+    case.use_tag('r4')
     case.interleave([frame_of(5, 6, 2, 3), frame_of(13, 6, 2, 3)])
     final_reads(case)
     return case
@@ -1242,9 +1295,8 @@ def case_validity():
                      plain(14, 0, 0, 1, [full(14, 0, 1), lists(14, 0)]),
                      plain(10, 12, 0, 1, [full(10, 12, 1), lists(10, 12)])])
 
-    # r9: back-to-back events on one word: two completions, completion then loss, two losses
-    case.use_tag('r9')
-
+    # r9: back-to-back events on one word: two completions, completion then loss, two losses; each
+    # tag marks the frames whose map shows the case, which read the slots that the events wrote
     def r9_events():
         for mask, first, last in ((0b0100, 0, 0), (0b0100, 1, 1), (0b0100, 3, 3), (0b1000, 0, 3)):
             case.event(event_completion(8, 1, mask, first, last), deadline=('frame', 8))
@@ -1256,8 +1308,6 @@ def case_validity():
                      plain(10, 13, 1, 2, [full(10, 13, 2), lists(10, 13)])])
 
     # r16: frame 2 of session 8 writes slot 3, whose bits 0 and 3 were set
-    case.use_tag('r16')
-
     def r16_events():
         case.event(event_completion(8, 2, 0b1000, 0, 1), deadline=('frame', 8))
 
@@ -1265,13 +1315,11 @@ def case_validity():
     def r10_same():
         case.config(14, width=8, force=('width',), deadline=('frame', 14))
         complete(case, 14, 2, 3, 0, 1)
-    case.interleave([plain(8, 2, 2, 3, [r16_events, lists(8, 2)]),
+    case.interleave([case.tagged('r9', plain(8, 2, 2, 3, [r16_events, lists(8, 2)])),
                      plain(14, 2, 2, 3, [r10_same, lists(14, 2)]),
                      plain(10, 14, 2, 3, [full(10, 14, 3), lists(10, 14)])])
 
     # r14: loss of CTU 3 in slots 0 and 1, then completions of frames that started before it
-    case.use_tag('r14')
-
     def r14_events():
         case.event(event_completion(8, 3, 0b0011, 0, 3), deadline=('frame', 8))
         case.event(event_loss(8, 0b0011, 3, 3), deadline=('frame', 8))
@@ -1282,11 +1330,9 @@ def case_validity():
     def r10_change():
         case.config(14, width=7, deadline=('frame', 14))
         complete(case, 14, 3, 0, 0, 1)
-    case.interleave([plain(8, 3, 3, 0, [r14_events, lists(8, 3)]),
-                     plain(14, 3, 3, 0, [r10_change, lists(14, 3)]),
+    case.interleave([case.tagged('r16', plain(8, 3, 3, 0, [r14_events, lists(8, 3)])),
+                     case.tagged('r10', plain(14, 3, 3, 0, [r10_change, lists(14, 3)])),
                      plain(10, 15, 3, 0, [full(10, 15, 0), lists(10, 15)])])
-
-    case.use_tag('r10')
 
     def r10_height():
         complete(case, 14, 4, 1, 0, 1)
@@ -1295,16 +1341,17 @@ def case_validity():
     def barrier_loss():
         case.event(event_loss(10, 0b0010, 0, 0), deadline=('frame', 10))
         complete(case, 10, 0, 1, 0, 0)
-    case.interleave([plain(8, 4, 1, 2, [full(8, 4, 2), lists(8, 4)]),
-                     plain(14, 4, 0, 1, [r10_height, lists(14, 4)]),
+    case.interleave([case.tagged('r14', plain(8, 4, 1, 2, [full(8, 4, 2), lists(8, 4)])),
+                     case.tagged('r10', plain(14, 4, 0, 1, [r10_height, lists(14, 4)])),
                      plain(10, 0, 0, 1, [barrier_loss, lists(10, 0)])])
     case.interleave([plain(8, 5, 2, 3, [lists(8, 5)]),
-                     plain(14, 5, 1, 2, [full(14, 5, 2), lists(14, 5)]),
-                     plain(10, 1, 1, 2, [full(10, 1, 2), lists(10, 1)])])
+                     case.tagged('r10', plain(14, 5, 1, 2, [full(14, 5, 2), lists(14, 5)])),
+                     case.tagged('r14', plain(10, 1, 1, 2, [full(10, 1, 2), lists(10, 1)]))])
 
     # r14: the barrier of session 10 is frame 1; each frame completes one earlier frame into the
     # slot that the next frame reads, just inside or outside both windows
     probes = {2: 0, 3: 3, 4: 1, 5: 15, 6: 6, 7: 0, 8: 0, 9: 2, 10: 2, 11: 11}
+    case.use_tag('r14')
     for frame in range(2, 13):
         slot = (frame + 2) % 4
         dest = (frame + 3) % 4
@@ -1338,7 +1385,7 @@ def case_validity():
 def case_transform():
     case = Case('transform', 505, 'exact and low flags at the threshold, 17-bit sums and extreme differences')
     session = 0
-    thresholds = [700, 0, 1201, 0xFFFF, 64, 130]
+    thresholds = [700, 0, 1201, 0xFFFF, 64, 130, 126, 127, 128, 6000]
     case.config(session, 8, 8, thresholds[0])
     case.use_tag('warmup')
     send_list(case, session, 0, [])
@@ -1351,12 +1398,24 @@ def case_transform():
     case.use_tag('r5')
     probes = [(byte, bit) for byte in range(64) for bit in range(8)]
     case.rng.shuffle(probes)
+
+    # sums of 128 with one pair of the maximum stage a magnitude apart, for every pair and both
+    # orders; the frames at 126, 127 and 128 put the threshold two below, one below and at the sum
+    tight = [difference_tight(case.rng, 128, pair, swap) for swap in (0, 1) for pair in range(32)]
+
+    # every coefficient alone at 2048 to 4032, where the sum tree's upper carries form, in the
+    # frames whose thresholds keep bit 11 clear
+    basis = list(range(64))
+    case.rng.shuffle(basis)
+
     for f in range(1, len(thresholds)):
         threshold = thresholds[f]
         slot = f % 4
         dest = (f + 1) % 4
 
         def paint(k, c, threshold=threshold):
+            if threshold in (126, 127):
+                return case.block_difference(tight[8 * k + c])
             if (k + c) % 2 == 0:
                 return case.block_static()
             roll = case.rng.random()
@@ -1365,6 +1424,14 @@ def case_transform():
                     return case.block_extreme(bent=roll < 0.05)
                 if roll < 0.5:
                     return case.block_changed()
+            if threshold == 128:
+                return case.block_difference(case.rng.choice(tight))
+            if threshold == 6000 and roll < 0.5:
+                return case.block_difference(difference_basis(case.rng.randrange(64),
+                                                              case.rng.choice((-94, -93, 93, 94))))
+            if threshold in (0, 1201) and basis:
+                return case.block_difference(difference_basis(basis.pop(),
+                                                              case.rng.choice((-1, 1)) * case.rng.randint(32, 63)))
             if roll < 0.45 and probes:
                 byte, bit = probes.pop()
                 return case.block_probe_exact(byte, bit)
@@ -1384,6 +1451,26 @@ def case_transform():
         rows[0].after.append(hook)
         for row in rows:
             case.append(row)
+
+    # every session's threshold registers, with one sum at the threshold and one two above it, under
+    # two complementary bit patterns, so that any threshold bit held at 0 or 1 changes a decision
+    case.use_tag('sessions')
+    patterns = (0x5A5A, 0xA5A4)
+
+    def paint_registers(threshold):
+        return lambda k, c: case.block_probe_low(threshold, c * 2) if c < 2 else case.block_static()
+
+    for s in range(16):
+        first = 10 if s == 0 else 0
+        case.config(s, 4, 1, patterns[0])
+        rows = case.frame_rows(s, first, 0, 1, painter_static(case))
+        rows[0].after.append(lambda s=s, first=first: complete(case, s, first, 1, 0, 0))
+        case.append(rows[0])
+        rows = case.frame_rows(s, first + 1, 1, 2, paint_registers(patterns[0]))
+        rows[0].after.append(lambda s=s, first=first: (complete(case, s, first + 1, 2, 0, 0),
+                                                       case.config(s, threshold=patterns[1])))
+        case.append(rows[0])
+        case.frame(s, first + 2, 2, 3, paint_registers(patterns[1]))
     final_reads(case)
     return case
 
@@ -1482,7 +1569,7 @@ def case_ring_reset():
 
 def case_core_reset():
     case = Case('core_reset', 808, 'core resets in mid-traffic, realignment, first access after reset')
-    case.settings.update(map_off=2000, map_on=6000)
+    case.settings.update(map_off=2000, map_on=6000, test_mode_reset=1)
     small, large = 2, 9
 
     def setup():
@@ -1591,6 +1678,7 @@ def case_core_reset():
     case.ring_op(OP_WAIT_CORE_RUN, 6)
     case.geometry.clear()
     setup()
+    case.event(event_commit(large, 8), gate=0, deadline=len(case.beats))
     for frame in (8, 9, 10):
         case.append(single(small, frame))
         case.append(single(large, frame))
@@ -1610,6 +1698,23 @@ def case_core_reset():
     case.append(single(large, 11))
     case.append(single(small, 12, painter_static(case)))
     case.append(single(large, 12, painter_static(case)))
+
+    # r13: the reset catches the reference two beats ahead, astride the marker of the next row, so
+    # the source drops a whole row; a static frame after it skips only when the streams join in step
+    marker = len(case.beats)
+    case.core_reset(0, marker - 1, marker + 1, assert_ps=300, hold=20, release_ps=600)
+    case.use_tag('r13')
+    case.ring_op(OP_WAIT_CORE_RUN, 6)
+    case.geometry.clear()
+    setup()
+    join = len(case.beats) + 192
+    case.event(event_commit(large, 13), gate=0, deadline=join)
+    case.append(case.frame_rows(small, 13, 1, 2, painter_static(case))[0])
+    first = case.frame_rows(large, 13, 3, 0, painter_static(case))[0]
+    first.after.append(lambda: (complete(case, large, 13, 0, 0, 1), send_list(case, large, 14, [])))
+    case.append(first)
+    case.append(case.frame_rows(large, 14, 0, 1, painter_static(case))[0])
+    case.ring_read(0x84, 0x01, 0x01)
     final_reads(case)
     return case
 
