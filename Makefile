@@ -13,13 +13,19 @@ export BUILD_DIR
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON_SCRIPTS := flow/setup.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place_global place ci-flow check-release clean FORCE
-all: place
+.PHONY: all synth floorplan place_global place cts route_global route finish ci-flow check-release clean FORCE
+all: finish
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
 place_global: $(BUILD)/place_global.odb
 place: $(BUILD)/place.odb $(BUILD)/reports/place.png
+cts: $(BUILD)/cts.odb
+route_global: $(BUILD)/route_global.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/final.odb $(BUILD)/final.gds
 FORCE:
+
+SDC_FILES := $(SDC_FUNC) constraints/clocks.sdc
 
 # A stage reruns when the content of its inputs or settings changes. Each stamp holds a digest of both and
 # is rewritten only when the digest differs, so its date moves only then.
@@ -57,7 +63,7 @@ check-release: $(BUILD)/synth/$(DESIGN).v
 
 # floorplan, pins, macros, taps, power grid and scan swap
 FLOORPLAN_INPUTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
-  $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reset_sync.txt $(SDC_FUNC)
+  $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/reset_sync.txt $(SDC_FILES)
 FLOORPLAN_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) CORE_GRID=$(CORE_GRID) \
   CORE_MARGIN_ROWS=$(CORE_MARGIN_ROWS) MACRO_HALO=$(MACRO_HALO) VALIDITY_CHANNEL=$(VALIDITY_CHANNEL) \
   VALIDITY_ROW_GAP=$(VALIDITY_ROW_GAP) CHANNEL_DENSITY=$(CHANNEL_DENSITY) MIN_ROW_WIDTH=$(MIN_ROW_WIDTH) \
@@ -71,19 +77,21 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 	@cat $(BUILD)/reports/floorplan.txt
 
 # global placement and scan stitching
-PLACE_GLOBAL_INPUTS := $(COMMON_SCRIPTS) flow/place_global.tcl flow/scan.tcl $(BUILD)/floorplan.odb $(SDC_FUNC)
+PLACE_GLOBAL_INPUTS := $(COMMON_SCRIPTS) flow/place_global.tcl flow/scan.tcl $(BUILD)/floorplan.odb $(SDC_FILES)
 PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) PLACE_PAD=$(PLACE_PAD) SCAN_CHAINS=$(SCAN_CHAINS) \
-  SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) RING_CLOCK=$(RING_CLOCK)
+  SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) RING_CLOCK=$(RING_CLOCK) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
 
 $(STAMPS)/place_global.sha: $(PLACE_GLOBAL_INPUTS) FORCE
 	$(call digest,$(PLACE_GLOBAL_INPUTS),$(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
 
-$(BUILD)/place_global.odb: $(STAMPS)/place_global.sha
+$(BUILD)/place_global.odb: $(STAMPS)/place_global.sha flow/check.tcl
 	$(call run_stage,place_global,$(OPENROAD) flow/place_global.tcl)
 	@cat $(BUILD)/reports/scan_chains.txt
+	$(call run_stage,check_place_global,env CHECK_STAGE=place_global $(OPENROAD) flow/check.tcl)
+	@cat $(BUILD)/reports/check_place_global.txt
 
 # repair and detailed placement
-PLACE_INPUTS := $(COMMON_SCRIPTS) flow/place.tcl $(BUILD)/place_global.odb $(SDC_FUNC)
+PLACE_INPUTS := $(COMMON_SCRIPTS) flow/place.tcl $(BUILD)/place_global.odb $(SDC_FILES)
 
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call digest,$(PLACE_INPUTS),$(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
@@ -92,13 +100,70 @@ $(BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
-$(BUILD)/reports/place.png: $(BUILD)/place.odb flow/image.tcl
+$(BUILD)/reports/place.png: $(BUILD)/place.odb flow/image.tcl flow/image_view.tcl
 	$(call run_stage,place_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(OPENROAD) flow/image.tcl)
+
+# clock tree and repair at both corners
+CTS_INPUTS := $(COMMON_SCRIPTS) flow/cts.tcl $(BUILD)/place.odb $(SDC_FILES)
+CTS_SETTINGS := CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_BUFFERS=$(CTS_BUFFERS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+  CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT)
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call digest,$(CTS_INPUTS),$(CTS_SETTINGS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/reports/cts_summary.txt
+
+# global route and repair on its parasitics
+ROUTE_GLOBAL_INPUTS := $(COMMON_SCRIPTS) flow/route_global.tcl $(BUILD)/cts.odb $(SDC_FILES)
+
+$(STAMPS)/route_global.sha: $(ROUTE_GLOBAL_INPUTS) FORCE
+	$(call digest,$(ROUTE_GLOBAL_INPUTS),$(CTS_SETTINGS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
+
+$(BUILD)/route_global.odb: $(STAMPS)/route_global.sha
+	$(call run_stage,route_global,$(OPENROAD) flow/route_global.tcl)
+	@cat $(BUILD)/reports/route_global_summary.txt
+
+# detailed route
+ROUTE_INPUTS := $(COMMON_SCRIPTS) flow/route.tcl $(BUILD)/route_global.odb $(SDC_FILES)
+ROUTE_SETTINGS := ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call digest,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/reports/route_summary.txt
+
+# fill, netlist, extracted timing and stream-out
+FINISH_INPUTS := $(COMMON_SCRIPTS) flow/finish.tcl $(BUILD)/route.odb $(SDC_FILES)
+
+$(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
+	$(call digest,$(FINISH_INPUTS),$(THREADS) $$(openroad -version))
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	@cat $(BUILD)/reports/final_summary.txt
+
+# The platform's KLayout technology names its LEF files relative to ORFS, so a copy with full paths is
+# written first. The fakerams have no layout, so their cells stay empty in the stream.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD))
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@.part \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	mv $@.part $@
 
 # continuous integration through global placement
 ci-flow: $(BUILD)/place_global.odb check-release
-	$(call run_stage,check_place_global,env CHECK_STAGE=place_global $(OPENROAD) flow/check.tcl)
-	@cat $(BUILD)/reports/check_place_global.txt
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/final.*

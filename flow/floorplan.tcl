@@ -38,6 +38,7 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
+routing_setup
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 

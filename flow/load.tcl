@@ -31,16 +31,31 @@ proc read_physical {} {
   }
 }
 
+# The kit estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7, so M5 is nearer.
 proc read_constraints {} {
   read_sdc $::env(SDC_FUNC)
   source [file join $::platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
   set_dont_use $::dont_use_cells
 }
 
-proc load_stage {odb corners} {
+# Sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that its net of about
+# 12,000 pins is buffered like any other and the shift paths through the scan inputs get hold repair.
+proc load_stage {odb corners {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   read_libraries $corners
   read_db $odb
   read_constraints
+  unset_case_analysis [get_ports scan_en]
+}
+
+# signal layers and global routing capacity
+# The reserved M7 tracks carry obstructions one wire wide, which the global router does not count, so
+# M7 loses a third of its capacity by adjustment on top of the common one.
+proc routing_setup {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
+  set_global_routing_layer_adjustment M7 [expr {1.0 - (1.0 - $::env(ROUTE_ADJUSTMENT)) * 2.0 / 3.0}]
 }
 
 proc write_stage {name} {
@@ -55,4 +70,65 @@ proc um {dbu} {
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# total overflow from the last congestion table of a global route log
+proc route_overflow {log} {
+  set overflow unknown
+  foreach line [split $log \n] {
+    regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+  }
+  return $overflow
+}
+
+# slack at each loaded corner, cell counts and area
+proc stage_summary {stage} {
+  set block [ord::get_db_block]
+  set corners [sta::scenes]
+  set lines {}
+  foreach corner $corners {
+    foreach {side name} {max setup min hold} {
+      lappend lines [list ${name}_wns_${corner}_ps [format %.1f [sta::worst_slack -corner $corner -$side]]]
+      lappend lines [list ${name}_tns_${corner}_ps [format %.1f [sta::total_negative_slack -corner $corner -$side]]]
+    }
+  }
+  lappend lines [list setup_violations [sta::endpoint_violation_count max]]
+  lappend lines [list hold_violations [sta::endpoint_violation_count min]]
+
+  set cells 0
+  set slvt 0
+  set buffers 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  lappend lines [list cells $cells]
+  lappend lines [list cell_area_um2 [format %.1f $cell_area]]
+  lappend lines [list slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]]
+  lappend lines [list utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]]
+  lappend lines [list max_slew_violations [sta::max_slew_violation_count]]
+  lappend lines [list max_cap_violations [sta::max_capacitance_violation_count]]
+  lappend lines [list max_fanout_violations [sta::max_fanout_violation_count]]
+
+  set channel [open [file join $::report_dir ${stage}_summary.txt] w]
+  foreach line $lines {
+    puts $channel [format "%-28s %s" {*}$line]
+  }
+  close $channel
 }

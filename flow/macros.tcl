@@ -18,6 +18,8 @@ proc find_macros {master_name pattern} {
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  set halo [dbu $::env(MACRO_HALO)]
+  odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
 set banks [find_macros fakeram_256x64 {^u_validity\.}]

@@ -35,34 +35,13 @@ report_checks -path_delay max -group_path_count 8 -sort_by_slack -format full_cl
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $timing_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
 
-set cells 0
-set slvt 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-
-set channel [open [file join $report_dir place_summary.txt] w]
-puts $channel [format "%-24s %s" corner slow]
-puts $channel [format "%-24s %.1f" setup_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $channel [format "%-24s %.1f" setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $channel [format "%-24s %d" setup_violations [sta::endpoint_violation_count max]]
-puts $channel [format "%-24s %.1f" hold_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $channel [format "%-24s %d" cells $cells]
-puts $channel [format "%-24s %.1f" cell_area_um2 $cell_area]
-puts $channel [format "%-24s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
-puts $channel [format "%-24s %d" max_slew_violations [sta::max_slew_violation_count]]
-puts $channel [format "%-24s %d" max_cap_violations [sta::max_capacitance_violation_count]]
-puts $channel [format "%-24s %d" max_fanout_violations [sta::max_fanout_violation_count]]
-close $channel
+stage_summary place
 
 # congestion from a global route of the placed cells
+routing_setup
+utl::teeStringBegin
 global_route -congestion_report_file [file join $report_dir place_congestion.rpt] -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+set channel [open [file join $report_dir place_summary.txt] a]
+puts $channel [format "%-28s %s" global_route_overflow [route_overflow $route_log]]
+close $channel

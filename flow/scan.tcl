@@ -227,7 +227,14 @@ proc remove_dangling_driver {net} {
     set driver [$iterm getInst]
   }
   odb::dbNet_destroy $net
-  if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+  if {$driver eq ""} {
+    return
+  }
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    return
+  }
+  if {![string match BUF* [[$driver getMaster] getName]]} {
     return
   }
   set input [$driver getFirstInput]

@@ -1,0 +1,124 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+load_stage [file join $build_dir place.odb] {slow fast}
+routing_setup
+set block [ord::get_db_block]
+
+# macro clock pins off the tree
+# The tree builder gives the memories a tree of their own, which clocks them well ahead of the flops
+# that launch their address and capture their data. Their clock pins leave the root net here and join
+# the register tree once it is built. The regfiles' write clocks stay on their own clock gates.
+set root_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $root_net} {
+      lappend macro_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 201 "cts: [llength $macro_pins] macro clock pins taken off [$root_net getName]"
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# macro clock pins onto the nearest leaf of the register tree
+# A leaf is a tree buffer whose net reaches flops directly and whose path from the root passes no
+# clock gate, since the memories run on the free clock.
+proc ungated {inst root_net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst getFirstInput] getNet]
+    if {$net eq $root_net} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc leaf_nets {root_net} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![ungated $inst $root_net]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    set flops 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves [list $output {*}[[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+    }
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets $root_net]
+set channel [open [file join $report_dir cts_macro_clocks.txt] w]
+foreach iterm $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts $channel [format "%-48s %-32s %.1f um" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+    [$best getName] [um $best_distance]]
+}
+close $channel
+
+# The placement now holds the tree, so port budgets count from the mean arrival of the registers.
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > [file join $report_dir cts_skew.txt]
+report_clock_latency -digits 1 >> [file join $report_dir cts_skew.txt]
+
+# repair at both corners
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+write_stage cts
+
+# reports
+set timing_file [file join $report_dir cts_timing.txt]
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 20 -format end -digits 1 > $timing_file.$corner
+  report_checks -path_delay min -corner $corner -group_path_count 20 -format end -digits 1 >> $timing_file.$corner
+}
+report_checks -path_delay max -corner slow -group_path_count 4 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $timing_file
+report_checks -path_delay min -corner fast -group_path_count 4 -format full_clock_expanded -digits 1 >> $timing_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+stage_summary cts

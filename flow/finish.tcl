@@ -1,0 +1,46 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+load_stage [file join $build_dir route.odb] {slow fast} 1
+set block [ord::get_db_block]
+
+# fill
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement
+global_connect
+write_stage final
+
+# netlist without physical cells
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+        || [string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] [file join $build_dir final.v]
+
+# DEF for the stream-out, without the routing obstructions of the reserved M7 tracks
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def [file join $build_dir final.def]
+
+# extracted timing at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir final.spef]
+}
+set timing_file [file join $report_dir final_timing.txt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $timing_file
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1 >> $timing_file
+report_checks -path_delay max -scenes slow -group_path_count 4 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
+report_checks -path_delay min -scenes fast -group_path_count 4 -format full_clock_expanded -digits 1 >> $timing_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+report_clock_skew -digits 1 > [file join $report_dir final_skew.txt]
+stage_summary final

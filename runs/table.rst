@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run was made with ``make`` on 8 threads in ``build/smg``. Slack is the
+functional mode at the slow corner for setup and at the fast corner for hold,
+with ideal clocks before the clock tree. Hold before the tree is not
+meaningful and is left out. DRC counts the detailed router's violations.
+Figures that time the fakeram paths rest on its typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-a
+     - 2026-12-22
+     - working tree on 482cffa
+     - place
+     - +2.6
+     - 0
+     -
+     - not finished
+     -
+     - 8,717.5
+   * - place-b
+     - 2026-12-22
+     - working tree on 482cffa
+     - place
+     - +20.5
+     - 0
+     -
+     - 0
+     -
+     - 8,707.6
+
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b).
