@@ -38,3 +38,30 @@ reason = "the chains are stitched by location after global placement, on ports t
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized in its own domain, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.write_request"]
+reason = "the ring's write request stays up until the acknowledge is seen and enters the core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.write_acknowledge"]
+reason = "the core's acknowledge returns to the ring through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.realigned", "u_config.bad_event", "u_config.late_list", "u_config.row_error*", "u_core_retime.reset_out"]
+reason = "sticky status bits and the core-in-reset level are each read alone, so each crosses to the ring through its own two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_address*", "u_ring.write_data*"]
+reason = "the write is held in the ring while its request is up, and the core captures it on the synchronized request"
