@@ -116,6 +116,7 @@ module smg_validity (
         destination_pending[s] <= 4'd0;
       end
       clear_running <= 1'b0;
+      clear_count <= 4'd0;
     end else begin
       if (clear_start) begin
         clear_running <= 1'b1;

@@ -1,25 +1,46 @@
 #!/bin/bash
-# usage: tests/xcheck/run.sh [FILE...] [+PLUSARG...]
-# Without files the RTL is checked. A netlist run names the netlist, the cell models derived from
-# the Liberty files and the macro models, since the kit ships no cell Verilog. +skip_reset holds
-# both resets high from the start, which must fail.
+# usage: tests/xcheck/run.sh [NETLIST] [+PLUSARG...]
+# Without a netlist the RTL is checked. A netlist is copied to build/verif/xcheck/NAME and simulated
+# with the cell models that tests/cells/make_models.sh derives from the kit's Liberty files and
+# with the macro models. +skip_reset holds both resets high from the start, which must fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/verif/xcheck
-mkdir -p "$out"
-files=()
+netlist=""
 plusargs=()
 for argument in "$@"; do
   case "$argument" in
     +*) plusargs+=("$argument") ;;
-    *) files+=("$argument") ;;
+    *)
+      if [ -n "$netlist" ]; then
+        echo "xcheck FAIL (more than one netlist given)"
+        exit 1
+      fi
+      netlist=$argument
+      ;;
   esac
 done
+mkdir -p "$out"
 
-# Icarus cannot elaborate the RTL's unpacked array assignments and arrays of structs, so the RTL
-# is written out as plain Verilog by Yosys first; the kit's clock gate and the macros stay boxes.
-if [ ${#files[@]} -eq 0 ]; then
+if [ -n "$netlist" ]; then
+  if [ ! -f "$netlist" ]; then
+    echo "xcheck FAIL ($netlist is missing)"
+    exit 1
+  fi
+  out=build/verif/xcheck/$(basename "${netlist%.v}")
+  mkdir -p "$out"
+  cp "$netlist" "$out/netlist.v"
+  if ! tests/cells/make_models.sh build/verif/cells > "$out/models.log" 2>&1; then
+    cat "$out/models.log"
+    echo "xcheck FAIL (no cell models)"
+    exit 1
+  fi
+  files=(build/verif/cells/asap7_cells.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv "$out/netlist.v")
+else
+  # Icarus cannot elaborate the RTL's unpacked array assignments and arrays of structs, so the
+  # RTL is written out as plain Verilog by Yosys first; the kit's clock gate and the macros stay
+  # boxes.
   rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
   cat > "$out/rtl.ys" <<YOSYS
 read_verilog -sv -lib tb/unit/clock_gate_cell.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
