@@ -38,6 +38,11 @@ reason = "the chains are stitched by location after global placement, on ports t
 
 [power]
 workload = "test=workload"
+# The chip feeds the block from its bump array, one bump of each rail about every 43 um across and
+# 50 um up the block, with the two rails offset by half a pitch. Each bump lands on the nearest M9
+# strap of its rail, so the block is fed at these points rather than along all its straps.
+sources.VDD = [["M9", 28.40, 25.0], ["M9", 71.60, 25.0], ["M9", 114.80, 25.0], ["M9", 28.40, 75.0], ["M9", 71.60, 75.0], ["M9", 114.80, 75.0], ["M9", 28.40, 125.0], ["M9", 71.60, 125.0], ["M9", 114.80, 125.0], ["M9", 28.40, 175.0], ["M9", 71.60, 175.0], ["M9", 114.80, 175.0]]
+sources.VSS = [["M9", 47.36, 50.0], ["M9", 90.56, 50.0], ["M9", 133.76, 50.0], ["M9", 47.36, 100.0], ["M9", 90.56, 100.0], ["M9", 133.76, 100.0], ["M9", 47.36, 150.0], ["M9", 90.56, 150.0], ["M9", 133.76, 150.0], ["M9", 47.36, 195.0], ["M9", 90.56, 195.0], ["M9", 133.76, 195.0]]
 
 # clock-domain crossings
 [[crossing]]
