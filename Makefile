@@ -4,7 +4,7 @@ SHELL := bash
 
 include flow/smg.mk
 include flow/ci.mk
--include flow/signoff.mk
+include flow/signoff.mk
 
 BUILD := build/$(DESIGN)
 BUILD_DIR := $(BUILD)

@@ -1,6 +1,19 @@
 set floorplan_path $::env(FLOORPLAN_DB)
-set placed_path $::env(PLACED_DB)
 set pending_path signoff/pending
+set flow_dir [file dirname [file normalize [info script]]]
+
+# stage
+# With FINAL_DB the groups that read a database read the routed one, under names that begin with final.,
+# so that the pending list can hold a miss of the final stage while the placed check in CI passes.
+if {[info exists ::env(FINAL_DB)] && $::env(FINAL_DB) ne ""} {
+  set stage final
+  set design_path $::env(FINAL_DB)
+  set prefix final.
+} else {
+  set stage placed
+  set design_path $::env(PLACED_DB)
+  set prefix ""
+}
 
 set target_utilization 52.0
 set target_aspect 1.4
@@ -152,8 +165,8 @@ foreach {name box} [list core $core die $die] {
 }
 result aspect $misses "height to width [join $figures {, }]"
 
-# placed design
-set block [load $placed_path]
+# placed or routed design
+set block [load $design_path]
 set tech [[[$block getChip] getDb] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -203,7 +216,7 @@ dict for {edge count} $counts {
     lappend misses "no signal pin lies on the $edge edge"
   }
 }
-result pins $misses "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts north] north, [dict get $counts south] south"
+result ${prefix}pins $misses "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts north] north, [dict get $counts south] south"
 
 # macros: pin edges, facing and keep-outs
 set macros {}
@@ -306,7 +319,7 @@ foreach inst $macros {
 if {[llength $macros] == 0} {
   lappend misses "the database holds no macro"
 }
-result macro_orientation $misses "[llength $macros] macros, [expr {$pairs / 2}] facing pairs of pin edges"
+result ${prefix}macro_orientation $misses "[llength $macros] macros, [expr {$pairs / 2}] facing pairs of pin edges"
 
 # keep-outs
 # The flow keeps cells off a macro by cutting the rows around it (tapcell -halo_width_x/y), not by an
@@ -359,7 +372,7 @@ foreach inst [$block getInsts] {
 if {$rows == 0 || [llength $keepouts] == 0} {
   lappend misses "the database holds no row or no macro"
 }
-result halos $misses [format "%d macros kept %.2f um clear, no row or fixed cell inside" \
+result ${prefix}halos $misses [format "%d macros kept %.2f um clear, no row or fixed cell inside" \
   [expr {[llength $keepouts] / 2}] $::env(MACRO_HALO)]
 
 # routing layers
@@ -393,7 +406,7 @@ set range "no range"
 if {$highest > 0} {
   set range "[[$tech findRoutingLayer $lowest] getName] to [[$tech findRoutingLayer $highest] getName]"
 }
-result layers $misses "signals on $range, signal pins on $top_signal_layer or below"
+result ${prefix}layers $misses "signals on $range, signal pins on $top_signal_layer or below"
 
 # M7 reservation
 # Every third M7 track carries a routing blockage across the core, evenly spaced, and no supply wire
@@ -508,7 +521,7 @@ foreach net [$block getNets] {
 if {$covered > 10} {
   lappend misses "[expr {$covered - 10}] more M7 supply shapes cover reserved tracks"
 }
-result m7_tracks $misses "[llength $reserved] of [llength $core_tracks] M7 tracks in the core reserved, every third,\
+result ${prefix}m7_tracks $misses "[llength $reserved] of [llength $core_tracks] M7 tracks in the core reserved, every third,\
   clear of $supply_shapes M7 supply shapes"
 
 # scan chains
@@ -661,7 +674,148 @@ if {$scan_flops == 0} {
 if {$on_chains != $scan_flops} {
   lappend misses "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
 }
-result scan_chains $misses "$chains chains, $on_chains scan flops, at most $longest a chain, one clock each"
+result ${prefix}scan_chains $misses "$chains chains, $on_chains scan flops, at most $longest a chain, one clock each"
 
+if {$stage eq "placed"} {
+  puts "targets: $passed passed, $failed failed, $opened open"
+  exit [expr {$failed > 0}]
+}
+
+# threshold flavors
+# Macros and the fill, decap and tap cells are left out of the count.
+set max_slvt_pct 32.0
+set misses {}
+set flavors {L 0 R 0 SL 0}
+set cells 0
+set unknown 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_physical $master]} {
+    continue
+  }
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+    dict incr flavors $flavor
+  } elseif {[incr unknown] <= 10} {
+    lappend misses "[$inst getName] ([$master getName]) has no threshold flavor in its name"
+  }
+}
+if {$unknown > 10} {
+  lappend misses "[expr {$unknown - 10}] more cells have no threshold flavor"
+}
+if {$cells == 0} {
+  lappend misses "the database holds no standard cell"
+  set slvt_pct 0.0
+} else {
+  set slvt_pct [expr {100.0 * [dict get $flavors SL] / $cells}]
+}
+if {$slvt_pct > $max_slvt_pct} {
+  lappend misses [format "%.2f%% of the cells are SLVT (%d of %d), more than %.0f%%" \
+    $slvt_pct [dict get $flavors SL] $cells $max_slvt_pct]
+}
+result ${prefix}slvt $misses [format "%.2f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d)" \
+  $slvt_pct $cells [dict get $flavors L] [dict get $flavors R] [dict get $flavors SL]]
+
+# signal wires on the reserved M7 tracks
+# Every M7 shape of a signal or clock net, wires and via pads alike, must stay off the reserved tracks where
+# they cross the core. When a shape overlaps any reserved track, it overlaps the last one to the left of
+# its right edge, so one search in the sorted list decides.
+set misses {}
+set covered 0
+set m7_shapes 0
+set routed_nets 0
+set reserved_x [lsort -integer $reserved_x]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set walker [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $walker begin $wire
+  while {[$walker getNextPath $path]} {
+    while {[$walker getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7} {
+          continue
+        }
+        set point [$path_shape cget -point]
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $m7} {
+            lappend boxes [list [expr {[$point x] + [$via_box xMin]}] [expr {[$point y] + [$via_box yMin]}] \
+              [expr {[$point x] + [$via_box xMax]}] [expr {[$point y] + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        incr m7_shapes
+        lassign $box x0 y0 x1 y1
+        if {$y1 <= [$core yMin] || $y0 >= [$core yMax]} {
+          continue
+        }
+        set nearest [lsearch -sorted -integer -bisect $reserved_x [expr {$x1 + $half_width - 1}]]
+        if {$nearest < 0} {
+          continue
+        }
+        set x [lindex $reserved_x $nearest]
+        if {$x > $x0 - $half_width && [incr covered] <= 10} {
+          lappend misses [format "%s has an M7 shape from (%.3f, %.3f) to (%.3f, %.3f) um over the reserved track at x = %.3f um" \
+            [$net getName] [microns $block $x0] [microns $block $y0] [microns $block $x1] [microns $block $y1] \
+            [microns $block $x]]
+        }
+      }
+    }
+  }
+}
+if {$covered > 10} {
+  lappend misses "[expr {$covered - 10}] more M7 signal shapes cover reserved tracks"
+}
+if {[llength $reserved_x] == 0} {
+  lappend misses "no reserved M7 track to hold the wires to"
+}
+if {$routed_nets == 0} {
+  lappend misses "the database holds no routed signal net"
+}
+result ${prefix}m7_wires $misses "$m7_shapes M7 shapes of $routed_nets routed signal and clock nets, none on the\
+  [llength $reserved_x] reserved tracks"
+
+# memory release
+# The release check reads the library list that setup.tcl builds and the netlist written from this database.
+set netlist_path [file rootname $design_path].v
+if {[info exists ::env(FINAL_NETLIST)] && $::env(FINAL_NETLIST) ne ""} {
+  set netlist_path $::env(FINAL_NETLIST)
+}
+set misses {}
+set summary "no verdict from check_release.tcl"
+set status [catch {exec tclsh [file join $flow_dir check_release.tcl] $netlist_path 2>@1} output]
+foreach line [split $output \n] {
+  if {[regexp {^release: FAIL (.*)$} $line -> miss]} {
+    lappend misses $miss
+  }
+  regexp {^release: PASS, (.*)$} $line -> summary
+}
+if {$status != 0 && [llength $misses] == 0} {
+  lappend misses "check_release.tcl failed: [lindex [split [string trim $output] \n] end]"
+} elseif {$status == 0 && $summary eq "no verdict from check_release.tcl"} {
+  lappend misses "check_release.tcl printed no verdict"
+}
+result ${prefix}release $misses "$netlist_path: $summary"
+
+# The sign-off command's routing check holds every signal and clock wire to top_layer M7, so the routed
+# layers are not looked at again here.
+puts "targets: routed wires above $top_signal_layer are left to the routing check of signoff"
 puts "targets: $passed passed, $failed failed, $opened open"
 exit [expr {$failed > 0}]

@@ -96,8 +96,6 @@ set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-report_clock_skew -digits 1 > [file join $report_dir cts_skew.txt]
-report_clock_latency -digits 1 >> [file join $report_dir cts_skew.txt]
 
 # repair at both corners
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
@@ -120,5 +118,9 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -group_path_count 4 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $timing_file
 report_checks -path_delay min -corner fast -group_path_count 4 -format full_clock_expanded -digits 1 >> $timing_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+report_check_types -max_slew -max_capacitance -violators >> $timing_file
+set skew_file [file join $report_dir cts_skew.txt]
+report_clock_skew -scenes slow -digits 1 > $skew_file
+report_clock_skew -scenes fast -digits 1 >> $skew_file
+report_clock_latency -scenes slow -digits 1 >> $skew_file
 stage_summary cts

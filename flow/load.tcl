@@ -124,7 +124,6 @@ proc stage_summary {stage} {
   lappend lines [list utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]]
   lappend lines [list max_slew_violations [sta::max_slew_violation_count]]
   lappend lines [list max_cap_violations [sta::max_capacitance_violation_count]]
-  lappend lines [list max_fanout_violations [sta::max_fanout_violation_count]]
 
   set channel [open [file join $::report_dir ${stage}_summary.txt] w]
   foreach line $lines {

@@ -33,7 +33,7 @@ report_checks -path_delay max -group_path_count 40 -sort_by_slack -format end -d
 report_checks -path_delay max -group_path_count 8 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $timing_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
+report_check_types -max_slew -max_capacitance -violators >> $timing_file
 
 stage_summary place
 

@@ -36,8 +36,10 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format end -dig
 report_checks -path_delay max -scenes slow -group_path_count 4 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 >> $timing_file
 report_checks -path_delay min -scenes fast -group_path_count 4 -format full_clock_expanded -digits 1 >> $timing_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_file
-report_clock_skew -digits 1 > [file join $report_dir route_global_skew.txt]
+report_check_types -max_slew -max_capacitance -violators >> $timing_file
+set skew_file [file join $report_dir route_global_skew.txt]
+report_clock_skew -scenes slow -digits 1 > $skew_file
+report_clock_skew -scenes fast -digits 1 >> $skew_file
 
 stage_summary route_global
 set channel [open [file join $report_dir route_global_summary.txt] a]

@@ -1,0 +1,75 @@
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS_DIR = $(BUILD)/checks
+FINAL_DB ?= $(BUILD)/final.odb
+FINAL_NETLIST ?= $(BUILD)/final.v
+
+# The target check reads the routed database whenever FINAL_DB is in its environment, so the name is kept
+# out of every recipe but the final check's own, or a value from the shell would turn the placed check in
+# CI into the final one.
+unexport FINAL_DB FINAL_NETLIST
+
+.PHONY: signoff check-targets-final
+
+FINAL_CHECK = env FLOORPLAN_DB=$(FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) \
+  $(OPENROAD) flow/check_targets.tcl
+
+check-targets-final:
+	$(FINAL_CHECK)
+
+# A step passes on exit 0, and is open when it passed with items from signoff/pending. A bad-input step
+# passes when its command fails and prints the expected line.
+define signoff_step
+step() { \
+  local name=$$1 began=$$(date +%s) verdict seconds; \
+  shift; \
+  if "$$@" > $(SIGNOFF_CHECKS_DIR)/$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  if [ $$verdict = PASS ] && grep -Eq '^SIGNOFF OPEN|^targets: .* [1-9][0-9]* open$$' $(SIGNOFF_CHECKS_DIR)/$$name.log; then \
+    verdict=OPEN; \
+  fi; \
+  seconds=$$(( $$(date +%s) - began )); \
+  echo "$$name $$verdict $$seconds" >> $(SIGNOFF_CHECKS_DIR)/results; \
+  echo "signoff: $$verdict $$name in $$seconds s"; \
+}; \
+fails() { \
+  local expected=$$1 output status; \
+  shift; \
+  output=$$("$$@" 2>&1) && status=0 || status=$$?; \
+  echo "$$output"; \
+  if [ $$status -eq 0 ]; then echo "signoff: the run above passed on a bad input"; return 1; fi; \
+  grep -q "$$expected" <<< "$$output"; \
+}
+endef
+
+SIGNOFF_STEPS := signoff scan xcheck xcheck_bad targets targets_bad release_bad
+
+# The sign-off command runs beside the project's own checks. Every step runs to its end even after a
+# failure, and the count decides.
+signoff: finish
+	@rm -rf $(SIGNOFF_CHECKS_DIR) && mkdir -p $(SIGNOFF_CHECKS_DIR)
+	@$(signoff_step); \
+	start=$$(date +%s); \
+	step signoff signoff run signoff/smg.toml -j $(SIGNOFF_JOBS) & \
+	step scan tests/scan/run.sh $(FINAL_NETLIST) $(BUILD)/reports/scan_chains.txt; \
+	step xcheck tests/xcheck/run.sh $(FINAL_NETLIST); \
+	step xcheck_bad fails "^xcheck FAIL" tests/xcheck/run.sh $(FINAL_NETLIST) +skip_reset; \
+	step targets $(FINAL_CHECK); \
+	step targets_bad sh tests/check_final_bad.sh $(FLOORPLAN_DB) $(FINAL_DB) $(FINAL_NETLIST) $(SIGNOFF_CHECKS_DIR)/final_bad; \
+	step release_bad sh tests/check_release_bad.sh $(SIGNOFF_CHECKS_DIR)/release_bad; \
+	wait; \
+	echo; echo "signoff: last lines of the command's output, all of it in $(SIGNOFF_CHECKS_DIR)/signoff.log"; \
+	tail -40 $(SIGNOFF_CHECKS_DIR)/signoff.log 2>/dev/null || echo "signoff: the command left no output"; \
+	for name in $(filter-out signoff,$(SIGNOFF_STEPS)); do \
+	  echo; echo "signoff: output of $$name"; \
+	  cat $(SIGNOFF_CHECKS_DIR)/$$name.log 2>/dev/null || echo "signoff: $$name left no output"; \
+	done; \
+	echo; \
+	passed=0; opened=0; failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  line=$$(grep "^$$name " $(SIGNOFF_CHECKS_DIR)/results || echo "$$name FAIL -"); \
+	  set -- $$line; \
+	  printf 'signoff: %-12s %-5s %s s\n' $$1 $$2 $$3; \
+	  case $$2 in PASS) passed=$$((passed + 1)) ;; OPEN) opened=$$((opened + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s in all, the command's report in build/signoff/$(DESIGN)"; \
+	echo "$$passed passed, $$opened open, $$failed failed"; \
+	test $$failed -eq 0
