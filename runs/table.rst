@@ -41,5 +41,15 @@ estimates.
      - 0
      -
      - 8,707.6
+   * - route-a
+     - 2026-12-22
+     - working tree on af53011
+     - detailed route
+     - -0.3 (global route)
+     - -0.3
+     - +1.7 (fast)
+     - 0
+     - 0
+     - 9,507.6
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a).

@@ -18,8 +18,12 @@ that covers each in [the review table](doc/design_review.rst).
 ## Status
 
 The block is not signed off. The full-size RTL passes its testbench, coverage and mutants under the sign-off
-command, and the design is placed on its floorplan with setup met at the slow corner (run place-b). The clock
-tree, routing, GDS and a whole sign-off run are in progress. The open items stand in
+command, and the design is placed on its floorplan with setup met at the slow corner (run place-b). A first
+pass through the clock tree and global route came within 0.3 ps of the period at the slow corner (route_global-b),
+and the detailed router reached zero violations (route-a), on the RTL before the last change (the reset of the
+validity clear counter). Not done yet: fill and GDS (the filler list names only LVT cells, so `flow/finish.tcl`
+stops with DPL-0050 on a database that repair gave RVT cells), a rebuild on the current RTL, and a whole
+`signoff run`; no sign-off figure past placement exists. The open items stand in
 [signoff/pending](signoff/pending).
 
 | target | specification | measured | run |
@@ -59,7 +63,9 @@ its end:
   (`flow/check_targets.tcl`), and the two scripts that show it and the memory-release check failing on bad
   inputs.
 
-`make place` builds the design through detailed placement in `build/smg`, one database a stage. A stage is
+`make signoff` rebuilds every stage to GDS, runs the whole sign-off command and then the project's own scripts
+(the scan shift simulation in `tests/scan`, the four-state check of the final netlist, and the final target check
+with its bad inputs). It has not yet run to a verdict. `make place` builds the design through detailed placement in `build/smg`, one database a stage. A stage is
 rebuilt when the content of its inputs or settings changes.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, Yosys with
@@ -67,3 +73,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 repository holds no file of the kit.
 
 The block is one flat level, so the check of flat timing across a hierarchy does not apply.
+
+The mutant check reads the RTL through Yosys, whose Verilog for a store to a part-select with a variable start
+simulated as zero in Verilator, so the unmutated design failed every run. Those stores are now written as loops
+over constant indices, which behave the same, and the check runs in every module.
