@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 201 "cts: [llength $macro_pins] macro clock pins taken off [$root_net getName]"
 
 repair_clock_inverters
+set tree_options {}
+if {$::env(CTS_BUFFER_DISTANCE) > 0} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$tree_options
 
 # macro clock pins onto the nearest leaf of the register tree
 # A leaf is a tree buffer whose net reaches flops directly and whose path from the root passes no

@@ -4,8 +4,14 @@ load_stage [file join $build_dir route.odb] {slow fast} 1
 set block [ord::get_db_block]
 
 # fill
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills each gap with the threshold flavor of its neighbors, so every flavor in use needs its own fill.
+set fill_masters {}
+foreach flavor {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
 check_placement
 global_connect
 write_stage final

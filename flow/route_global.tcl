@@ -16,13 +16,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+# The repair is capped, because in the crowded pin corner it went on inserting buffers for over an hour
+# without moving the worst slack. What it leaves goes to the ECO after detailed routing.
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
 detailed_placement
+
+# The hold buffers crowd the pin registers on the west edge, and an incremental route of the nets that
+# moved left 15,122 of overflow there. A full route spreads them again.
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file [file join $report_dir route_global_congestion.rpt]
+global_route -allow_congestion -verbose -congestion_report_file [file join $report_dir route_global_congestion.rpt]
 set route_log [utl::teeStringEnd]
 check_placement -verbose
 global_connect

@@ -51,5 +51,35 @@ estimates.
      - 0
      - 0
      - 9,507.6
+   * - finish-a
+     - 2026-12-22
+     - working tree on af53011
+     - fill and extraction (scratch copy)
+     - -28.4
+     - -29.5
+     - -6.3
+     - 0
+     - 0
+     - 9,507.6
+   * - cts-c
+     - 2026-12-22
+     - working tree on 551a0ba
+     - clock tree
+     - +0.3
+     - 0
+     - -2.5
+     -
+     -
+     - 9,469.7
+   * - route_global-c
+     - 2026-12-22
+     - working tree on 551a0ba
+     - global route
+     - -318.2
+     - -3,077.5
+     - -12.0
+     - 15,122
+     -
+     - 9,558.8
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c).
