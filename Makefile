@@ -121,7 +121,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 ROUTE_GLOBAL_INPUTS := $(COMMON_SCRIPTS) flow/route_global.tcl $(BUILD)/cts.odb $(SDC_FILES)
 
 $(STAMPS)/route_global.sha: $(ROUTE_GLOBAL_INPUTS) FORCE
-	$(call digest,$(ROUTE_GLOBAL_INPUTS),$(CTS_SETTINGS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_HOLD_ITERATIONS=$(ROUTE_HOLD_ITERATIONS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
+	$(call digest,$(ROUTE_GLOBAL_INPUTS),$(CTS_SETTINGS) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
 
 $(BUILD)/route_global.odb: $(STAMPS)/route_global.sha
 	$(call run_stage,route_global,$(OPENROAD) flow/route_global.tcl)

@@ -327,3 +327,11 @@ Budgets
 ``map_ready`` drives the load enable of the map output register, about 140
 flops through a buffer tree, which needs about 150 ps of its 427 ps at SS. A
 registered copy would send a beat twice.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 120b9b2, whose sources pass every bench run,
+coverage (99.8% of lines, 98.9% of branches) and the mutant check under the
+sign-off command. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.

@@ -26,7 +26,7 @@ step() { \
 }
 endef
 
-CI_STEPS := function test flow early targets targets_bad release_bad
+CI_STEPS := function test flow early targets targets_bad scan_bad release_bad
 
 # The functional checks and the flow run side by side, each lane a sequence of steps. Every step runs
 # even after a failure, so that one landing shows all of them, and the count decides.
@@ -35,13 +35,14 @@ ci:
 	@$(ci_step); \
 	start=$$(date +%s); \
 	{ \
-	  step function signoff run signoff/smg.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/signoff; \
+	  step function signoff run signoff/smg.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	  step test $(MAKE) --no-print-directory test; \
 	} & \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/smg.toml -j $(CI_JOBS) --early $(BUILD)/place_global.odb --out $(CI_DIR)/early; \
 	step targets $(MAKE) --no-print-directory check-targets; \
 	step targets_bad sh tests/check_targets_bad.sh $(BUILD)/floorplan.odb $(BUILD)/place_global.odb $(CI_DIR)/targets_bad; \
+	step scan_bad sh tests/scan/chain_ends_bad.sh $(BUILD)/place_global.v $(BUILD)/reports/scan_chains.txt $(CI_DIR)/scan_bad; \
 	step release_bad sh tests/check_release_bad.sh $(CI_DIR)/release_bad; \
 	wait; \
 	for name in $(CI_STEPS); do \

@@ -17,10 +17,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
-# The repair is capped, because in the crowded pin corner it went on inserting buffers for over an hour
-# without moving the worst slack. What it leaves goes to the ECO after detailed routing.
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-  -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 
 # The hold buffers crowd the pin registers on the west edge, and an incremental route of the nets that

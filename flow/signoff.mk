@@ -40,7 +40,7 @@ fails() { \
 }
 endef
 
-SIGNOFF_STEPS := signoff scan xcheck xcheck_bad targets targets_bad release_bad
+SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad release_bad
 
 # The sign-off command runs beside the project's own checks. Every step runs to its end even after a
 # failure, and the count decides.
@@ -50,6 +50,7 @@ signoff: finish
 	start=$$(date +%s); \
 	step signoff signoff run signoff/smg.toml -j $(SIGNOFF_JOBS) & \
 	step scan tests/scan/run.sh $(FINAL_NETLIST) $(BUILD)/reports/scan_chains.txt; \
+	step scan_bad sh tests/scan/chain_ends_bad.sh $(FINAL_NETLIST) $(BUILD)/reports/scan_chains.txt $(SIGNOFF_CHECKS_DIR)/scan_bad; \
 	step xcheck tests/xcheck/run.sh $(FINAL_NETLIST); \
 	step xcheck_bad fails "^xcheck FAIL" tests/xcheck/run.sh $(FINAL_NETLIST) +skip_reset; \
 	step targets $(FINAL_CHECK); \

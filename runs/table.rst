@@ -82,4 +82,45 @@ estimates.
      -
      - 9,558.8
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c).
+   * - cts-d
+     - 2026-12-22
+     - working tree on 09a1d6d
+     - clock tree
+     - +1.3
+     - 0
+     - +1.8
+     -
+     -
+     - 9,623.5
+   * - route_global-d
+     - 2026-12-22
+     - working tree on 09a1d6d
+     - global route, hold repair stopped
+     - -56.1
+     -
+     - -34.6
+     - 238
+     -
+     -
+   * - cts-e
+     - 2026-12-22
+     - working tree on 09a1d6d
+     - clock tree
+     - +0.5
+     - 0
+     - +1.7
+     -
+     -
+     - 9,639.2
+   * - route_global-e
+     - 2026-12-22
+     - working tree on 09a1d6d
+     - global route, hold repair stopped
+     - -81.1
+     -
+     - -41.5
+     - 565
+     -
+     -
+
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e).

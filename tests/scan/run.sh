@@ -55,8 +55,8 @@ tests/cells/make_models.sh build/verif/cells > /dev/null || fail "no cell models
 models=(build/verif/cells/asap7_cells.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv)
 
 # chain order and chain ends, traced in the netlist
-python3 tests/scan/chain_ends.py "$out/netlist.v" "$out/scan_chains.order" "$(IFS=,; echo "${models[*]}")" \
-  > "$out/chain_ends.log" 2>&1
+python3 tests/scan/chain_ends.py "$out/netlist.v" "$out/scan_chains.txt" "$out/scan_chains.order" \
+  "$(IFS=,; echo "${models[*]}")" > "$out/chain_ends.log" 2>&1
 cat "$out/chain_ends.log"
 grep -q "^chain ends PASS" "$out/chain_ends.log"
 ends=$?

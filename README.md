@@ -17,14 +17,21 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is not signed off. The full-size RTL passes its testbench, coverage and mutants under the sign-off
-command, and the design is placed on its floorplan with setup met at the slow corner (run place-b). A first
-pass through the clock tree and global route came within 0.3 ps of the period at the slow corner (route_global-b),
-and the detailed router reached zero violations (route-a), on the RTL before the last change (the reset of the
-validity clear counter). Not done yet: fill and GDS (the filler list names only LVT cells, so `flow/finish.tcl`
-stops with DPL-0050 on a database that repair gave RVT cells), a rebuild on the current RTL, and a whole
-`signoff run`; no sign-off figure past placement exists. The open items stand in
-[signoff/pending](signoff/pending).
+The block is not signed off, and no routed database of the frozen RTL exists yet. The full-size RTL passes its
+testbench, coverage and mutants under the sign-off command, and the design is placed on its floorplan with setup
+met at the slow corner (place-b). On the RTL before the last change, a first pass reached zero detailed-routing
+violations (route-a), and its fill and extraction (finish-a) read -28.4 ps of setup at SS and -6.3 ps of hold at
+FF. On the frozen RTL the clock tree meets both corners (cts-d, cts-e), but the global route leaves hold misses
+of up to 46 ps on the scan inputs of the pixel pin registers in the south-west corner, and the hold repair there
+stops making progress (route_global-c, -d and -e, in [runs/route_global_overflow.rst](runs/route_global_overflow.rst)
+and [runs/route_global_hold.rst](runs/route_global_hold.rst)). Detailed routing, the ECO, fill, GDS and a whole
+`signoff run` on the frozen RTL are still to do, so no sign-off figure past placement exists. The open items
+stand in [signoff/pending](signoff/pending).
+
+## RTL freeze
+
+The RTL is frozen at commit 120b9b2. A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. CI runs the coverage check on every landing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,7 +60,7 @@ where the order of a clear and an event is free (`smg_validity`).
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs, every step to
 its end:
 
-- `signoff run signoff/smg.toml --only lock,design,bench,mutants`,
+- `signoff run signoff/smg.toml --only lock,design,bench,coverage,mutants`,
 - `make test`: the unit testbenches at the classifier and the validity store (`tb/unit`), the configuration
   crossing testbench (`tb/ring`) and the four-state check of the RTL in Icarus (`tests/xcheck`),
 - the flow through global placement (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that
@@ -61,10 +68,12 @@ its end:
 - `signoff run signoff/smg.toml --early` on the placed database,
 - the project's check of the placed design and the flow's settings against the floorplan and scan targets
   (`flow/check_targets.tcl`), and the two scripts that show it and the memory-release check failing on bad
-  inputs.
+  inputs,
+- the scan chain trace on the placed netlist with buffers and inverters spliced into its chains, and its failure
+  on a cut link, a lone inverter, exchanged outputs and a short chain report (`tests/scan/chain_ends_bad.sh`).
 
 `make signoff` rebuilds every stage to GDS, runs the whole sign-off command and then the project's own scripts
-(the scan shift simulation in `tests/scan`, the four-state check of the final netlist, and the final target check
+(the scan shift simulation in `tests/scan` and its chain trace on bad inputs, the four-state check of the final netlist, and the final target check
 with its bad inputs). It has not yet run to a verdict. `make place` builds the design through detailed placement in `build/smg`, one database a stage. A stage is
 rebuilt when the content of its inputs or settings changes.
 
