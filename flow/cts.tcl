@@ -1,6 +1,15 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
+# The pixel inputs have no minimum delay outside, and their registers are clocked after the mean arrival
+# that their budget counts from, so each needs some 45 ps of delay at the fast corner: three BUFx2 or one
+# HB4xp67. The kit's delay cells fall under the dont-use pattern of the sub-x1 cells, and repair may use
+# them from the clock tree on.
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+}
+
 load_stage [file join $build_dir place.odb] {slow fast}
+free_hold_cells
 routing_setup
 set block [ord::get_db_block]
 
@@ -98,6 +107,7 @@ close $channel
 # The placement now holds the tree, so port budgets count from the mean arrival of the registers.
 set ::clock_tree_built 1
 read_constraints
+free_hold_cells
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 

@@ -1,6 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 load_stage [file join $build_dir cts.odb] {slow fast} 1
+# hold repair may use the kit's delay cells, as from the clock tree on
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 routing_setup
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 

@@ -122,5 +122,25 @@ estimates.
      - 565
      -
      -
+   * - cts-f
+     - 2026-12-22
+     - working tree on b6f1486
+     - clock tree
+     - +1.0
+     - 0
+     - +1.9
+     -
+     -
+     - 9,496.7
+   * - route_global-f
+     - 2026-12-22
+     - working tree on b6f1486
+     - global route
+     - +8.5
+     - 0
+     - +4.2
+     - 0
+     -
+     - 9,654.6
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f).
