@@ -37,7 +37,9 @@ read_slang --top $design --keep-hierarchy --compat=vcs --ignore-assertions -G LA
 hierarchy -check -top $design
 
 # coarse synthesis, flat
-synth -flatten -noabc -run :fine -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
+# -nordff keeps the registers in front of and behind the small arrays' read ports as the RTL's own flops.
+# Merged into the ports, they came out as flops of the read address, which no register of the RTL matches.
+synth -flatten -noabc -nordff -run :fine -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
 
 # The scan step keeps the reset synchronizers' flops, which need an asynchronous reset, and finds them
 # by these instance paths, since flattening drops the module boundaries.
@@ -49,7 +51,7 @@ foreach scope [split [string trim $scopes] \n] {
 close $channel
 delete t:\$scopeinfo
 
-synth -top $design -noabc -run fine: -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
+synth -top $design -noabc -nordff -run fine: -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
 chformal -remove
 renames -wire
 opt -purge

@@ -44,6 +44,12 @@ workload = "test=workload"
 sources.VDD = [["M9", 28.40, 25.0], ["M9", 71.60, 25.0], ["M9", 114.80, 25.0], ["M9", 28.40, 75.0], ["M9", 71.60, 75.0], ["M9", 114.80, 75.0], ["M9", 28.40, 125.0], ["M9", 71.60, 125.0], ["M9", 114.80, 125.0], ["M9", 28.40, 175.0], ["M9", 71.60, 175.0], ["M9", 114.80, 175.0]]
 sources.VSS = [["M9", 47.36, 50.0], ["M9", 90.56, 50.0], ["M9", 133.76, 50.0], ["M9", 47.36, 100.0], ["M9", 90.56, 100.0], ["M9", 133.76, 100.0], ["M9", 47.36, 150.0], ["M9", 90.56, 150.0], ["M9", 133.76, 150.0], ["M9", 47.36, 195.0], ["M9", 90.56, 195.0], ["M9", 133.76, 195.0]]
 
+# The event format leaves bits 47:32 unused by every type, and the event unit ignores them.
+[[allow]]
+what = "unread_input"
+names = ["evt_data[32]", "evt_data[33]", "evt_data[34]", "evt_data[35]", "evt_data[36]", "evt_data[37]", "evt_data[38]", "evt_data[39]", "evt_data[40]", "evt_data[41]", "evt_data[42]", "evt_data[43]", "evt_data[44]", "evt_data[45]", "evt_data[46]", "evt_data[47]"]
+reason = "the interface description's event stream: no event type uses bits 47:32, and unused bits are ignored"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
