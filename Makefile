@@ -14,7 +14,7 @@ export BUILD_DIR
 OPENROAD := openroad -no_init -no_splash -exit
 COMMON_SCRIPTS := flow/setup.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place_global place cts route_global route finish ci-flow check-release clean FORCE
+.PHONY: all synth floorplan place_global place cts route_global route eco finish ci-flow check-release clean FORCE
 all: finish
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan.odb
@@ -23,6 +23,7 @@ place: $(BUILD)/place.odb $(BUILD)/reports/place.png
 cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb $(BUILD)/final.gds
 FORCE:
 
@@ -53,11 +54,22 @@ $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
 	$(call digest,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $$(yosys -V))
 
-$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha flow/check_release.tcl
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sha
 	@rm -rf $(BUILD)/synth/tmp && mkdir -p $(BUILD)/synth/tmp
 	$(call run_stage,synth,env SYNTH_DIR=$(BUILD)/synth TMPDIR=$(abspath $(BUILD)/synth/tmp) yosys -c flow/synth.tcl)
 	@cat $(BUILD)/synth/stat.txt
-	tclsh flow/check_release.tcl $@
+
+# The memory-release check of the netlist has a stamp of its own, so that a change to the check reruns
+# the check and not the synthesis. Later stages wait for it without depending on its date.
+CHECK_RELEASE_INPUTS := flow/check_release.tcl $(BUILD)/synth/$(DESIGN).v
+
+$(STAMPS)/check_release.sha: $(CHECK_RELEASE_INPUTS) FORCE
+	$(call digest,$(CHECK_RELEASE_INPUTS),)
+
+$(BUILD)/reports/check_release.txt: $(STAMPS)/check_release.sha
+	@mkdir -p $(@D)
+	@if tclsh flow/check_release.tcl $(BUILD)/synth/$(DESIGN).v > $@.part; then cat $@.part; mv $@.part $@; \
+	  else cat $@.part; rm -f $@.part; exit 1; fi
 
 check-release: $(BUILD)/synth/$(DESIGN).v
 	tclsh flow/check_release.tcl $<
@@ -73,7 +85,7 @@ FLOORPLAN_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_AS
 $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call digest,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS) $$(openroad -version))
 
-$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha | $(BUILD)/reports/check_release.txt
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	@cat $(BUILD)/reports/floorplan.txt
 
@@ -85,11 +97,20 @@ PLACE_SETTINGS := PLACE_DENSITY=$(PLACE_DENSITY) PLACE_PAD=$(PLACE_PAD) SCAN_CHA
 $(STAMPS)/place_global.sha: $(PLACE_GLOBAL_INPUTS) FORCE
 	$(call digest,$(PLACE_GLOBAL_INPUTS),$(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
 
-$(BUILD)/place_global.odb: $(STAMPS)/place_global.sha flow/check.tcl
+$(BUILD)/place_global.odb: $(STAMPS)/place_global.sha
 	$(call run_stage,place_global,$(OPENROAD) flow/place_global.tcl)
 	@cat $(BUILD)/reports/scan_chains.txt
+
+# The check of the placed design has a stamp of its own, like the release check, and placement waits for it.
+CHECK_PLACE_GLOBAL_INPUTS := $(COMMON_SCRIPTS) flow/check.tcl $(BUILD)/place_global.odb $(SDC_FILES)
+
+$(STAMPS)/check_place_global.sha: $(CHECK_PLACE_GLOBAL_INPUTS) FORCE
+	$(call digest,$(CHECK_PLACE_GLOBAL_INPUTS),$$(openroad -version))
+
+$(BUILD)/reports/check_place_global.done: $(STAMPS)/check_place_global.sha
 	$(call run_stage,check_place_global,env CHECK_STAGE=place_global $(OPENROAD) flow/check.tcl)
 	@cat $(BUILD)/reports/check_place_global.txt
+	@touch $@
 
 # repair and detailed placement
 PLACE_INPUTS := $(COMMON_SCRIPTS) flow/place.tcl $(BUILD)/place_global.odb $(SDC_FILES)
@@ -97,11 +118,16 @@ PLACE_INPUTS := $(COMMON_SCRIPTS) flow/place.tcl $(BUILD)/place_global.odb $(SDC
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call digest,$(PLACE_INPUTS),$(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
 
-$(BUILD)/place.odb: $(STAMPS)/place.sha
+$(BUILD)/place.odb: $(STAMPS)/place.sha | $(BUILD)/reports/check_place_global.done
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
 
-$(BUILD)/reports/place.png: $(BUILD)/place.odb flow/image.tcl flow/image_view.tcl
+IMAGE_INPUTS := $(COMMON_SCRIPTS) flow/image.tcl flow/image_view.tcl $(BUILD)/place.odb
+
+$(STAMPS)/place_image.sha: $(IMAGE_INPUTS) FORCE
+	$(call digest,$(IMAGE_INPUTS),$$(openroad -version))
+
+$(BUILD)/reports/place.png: $(STAMPS)/place_image.sha
 	$(call run_stage,place_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(OPENROAD) flow/image.tcl)
 
 # clock tree and repair at both corners
@@ -138,8 +164,19 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
 
+# timing repair on the extracted routed block, and a detailed route of the nets that it changed
+ECO_INPUTS := $(COMMON_SCRIPTS) flow/eco.tcl $(BUILD)/route.odb $(SDC_FILES)
+ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+$(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call digest,$(ECO_INPUTS),$(ECO_SETTINGS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_summary.txt
+
 # fill, netlist, extracted timing and stream-out
-FINISH_INPUTS := $(COMMON_SCRIPTS) flow/finish.tcl $(BUILD)/route.odb $(SDC_FILES)
+FINISH_INPUTS := $(COMMON_SCRIPTS) flow/finish.tcl $(BUILD)/eco.odb $(SDC_FILES)
 
 $(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
 	$(call digest,$(FINISH_INPUTS),$(THREADS) $$(openroad -version))
@@ -164,7 +201,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	mv $@.part $@
 
 # continuous integration through global placement
-ci-flow: $(BUILD)/place_global.odb check-release
+ci-flow: $(BUILD)/reports/check_place_global.done $(BUILD)/reports/check_release.txt
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/final.*

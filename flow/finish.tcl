@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage [file join $build_dir route.odb] {slow fast} 1
+load_stage [file join $build_dir eco.odb] {slow fast} 1
 set block [ord::get_db_block]
 
 # fill

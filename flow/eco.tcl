@@ -1,0 +1,197 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+# pins of every signal net, and master and place of every instance
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# The extractor reorders every wire in place and loses patches and stubs on the way, after which the detailed
+# router read two million violations out of the block. Each wire is therefore copied aside and put back.
+proc read_extraction {name} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isWireOrdered]} {
+      set copy [odb::dbWire_create $block 1]
+      $copy append $wire
+      lappend held $net $copy [$net isDisconnected]
+    }
+  }
+
+  set path [file join $::build_dir $name.spef]
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $path
+  foreach corner {slow fast} {
+    read_spef -corner $corner $path
+  }
+
+  foreach {net copy disconnected} $held {
+    $net destroyParasitics
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+    $net setWireOrdered 0
+    $net setDisconnected $disconnected
+  }
+}
+
+load_stage [file join $build_dir route.odb] {slow fast} 1
+# hold repair may use the kit's delay cells, as from the clock tree on
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+routing_setup
+set block [ord::get_db_block]
+
+# extracted timing of the routed block
+define_process_corner -ext_model_index 0 X
+read_extraction route
+stage_summary eco_before
+
+set pins_before [net_pins $block]
+set places_before [cell_places $block]
+global_route -start_incremental
+
+# repair
+# Buffering, unbuffering and cloning build the net's tree from its global route, which the wired nets of a
+# routed block no longer match (RSZ-0074 on a net of 89 loads), so setup repair only sizes and swaps pins.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# legalize new and resized cells only
+set held {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to reroute
+set changed_nets {}
+set places_after [cell_places $block]
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set changed_nets $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $places_before] {
+  if {![dict exists $places_after $name]} {
+    incr removed
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, $resized resized, $removed removed, [dict size $changed_nets] nets to reroute"
+global_route -end_incremental -allow_congestion
+
+# detailed route of the changed nets
+# A pin of a net that the repair never touched can lose its access to a new neighbor (DRT-1231). The wire
+# of that net is then destroyed as well, and the route runs again.
+if {[dict size $changed_nets] > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -drc_report_iter_step 10 -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt == 3 || $pins eq {}} {
+      error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL"} {
+        set term [$block findBTerm $pin]
+      }
+      set net [$term getNet]
+      puts "eco: rerouting [$net getName] for the access of $pin"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set markers [$block findMarkerCategory DRC]
+  if {$markers eq "NULL"} {
+    error "eco: route.odb holds no DRC markers from its detailed route"
+  }
+  set violations [$markers getMarkerCount]
+}
+
+# The kit's technology LEF carries no antenna rules, so this check has nothing to hold.
+check_antennas -report_file [file join $report_dir eco_antennas.txt]
+
+global_connect
+write_stage eco
+
+# extracted timing after the repair
+read_extraction eco
+stage_summary eco
+set channel [open [file join $report_dir eco_summary.txt] a]
+puts $channel [format "%-28s %s" cells_added $added]
+puts $channel [format "%-28s %s" cells_resized $resized]
+puts $channel [format "%-28s %s" cells_removed $removed]
+puts $channel [format "%-28s %s" nets_rerouted [dict size $changed_nets]]
+puts $channel [format "%-28s %s" drc_violations $violations]
+puts $channel [format "%-28s %s" design_routed [design_is_routed]]
+close $channel
+
+set timing_file [file join $report_dir eco_timing.txt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $timing_file
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1 >> $timing_file
