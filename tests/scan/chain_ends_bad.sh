@@ -63,7 +63,13 @@ expect() {
 }
 
 expect cut 1 "chain 5 FAIL: the chain breaks after register 200 "
-expect inverter 1 "chain 11 FAIL: the chain does not invert, the report says it does"
+# A lone inverter turns the parity of chain 11 against the report, whichever it was.
+case $(awk '$1 == "11" { print $4 }' "$report") in
+  yes) flipped="chain 11 FAIL: the chain does not invert, the report says it does" ;;
+  no) flipped="chain 11 FAIL: the chain inverts, the report says it does not" ;;
+  *) fail "the report gives chain 11 no parity" ;;
+esac
+expect inverter 1 "$flipped"
 expect crossed 2 "chain 2 FAIL: the chain ends on scan_out[3], not on scan_out[2]" \
   "chain 3 FAIL: the chain ends on scan_out[2], not on scan_out[3]"
 expect short 1 "chain 7 FAIL: the chain holds more than the 100 registers of the report"
