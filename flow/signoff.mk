@@ -1,4 +1,6 @@
 SIGNOFF_JOBS ?= 4
+# --record writes the run's figures to runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS_DIR = $(BUILD)/checks
 FINAL_DB ?= $(BUILD)/final.odb
 FINAL_NETLIST ?= $(BUILD)/final.v
@@ -48,7 +50,7 @@ signoff: finish
 	@rm -rf $(SIGNOFF_CHECKS_DIR) && mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@$(signoff_step); \
 	start=$$(date +%s); \
-	step signoff signoff run signoff/smg.toml -j $(SIGNOFF_JOBS) & \
+	step signoff signoff run signoff/smg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) & \
 	step scan tests/scan/run.sh $(FINAL_NETLIST) $(BUILD)/reports/scan_chains.txt; \
 	step scan_bad sh tests/scan/chain_ends_bad.sh $(FINAL_NETLIST) $(BUILD)/reports/scan_chains.txt $(SIGNOFF_CHECKS_DIR)/scan_bad; \
 	step xcheck tests/xcheck/run.sh $(FINAL_NETLIST); \

@@ -1,12 +1,12 @@
-Runs cts-d, cts-e, route_global-d and route_global-e: hold at the pixel pin registers
-====================================================================================
+Runs cts-d to route_global-f: hold at the pixel pin registers
+=============================================================
 
 Both runs start from the placed database of place-d (frozen RTL) with the
 full reroute after repair from route_global-c. The tree's leaf clusters were
 made smaller (at most 12 sinks within 20 um, against 20 within 40 um) to
 shorten the leaf nets along the west edge. Cts-e also buffers the tree's
 trunk every 30 um (``CTS_BUFFER_DISTANCE``). These settings were given on the
-command line, and ``flow/smg.mk`` keeps 20, 40 and no buffer distance.
+command line. From cts-f on, the small clusters are the defaults.
 
 .. list-table::
    :header-rows: 1
@@ -52,10 +52,11 @@ option ``-max_iterations`` of ``repair_timing`` did not bound this loop, so it
 is not used. Smaller clusters did not take the cause away, and the trunk
 buffers made the first route more congested.
 
-Not done: a look at why the repair cannot fix these endpoints (the path
-reports through ``u_stream_in.data_pin[0][649]`` were not reached before the
-runs were stopped), lower placement density at the pin corner, and a scan
-order that keeps a chain link on one leaf.
+The path reports through ``u_stream_in.data_pin[0][649]`` were not reached
+before these runs were stopped. The cause was found on a rebuild of cts-d, and
+cts-f and route_global-f remove it (next section). Lower placement density at
+the pin corner and a scan order that keeps a chain link on one leaf were not
+tried.
 
 Cts-f and route_global-f: delay cells for the pixel inputs
 ---------------------------------------------------------
@@ -141,4 +142,5 @@ on 8 threads.
 The worst setup path on the first global route runs from
 ``u_stream_in.count[0][1]`` through selects buffered to 59 and 116 loads into
 ``u_dta.threshold_1``, whose stage gate clocks it 81 ps before the launching
-flop of the free tree at the slow corner, the same path as in finish-a.
+flop of the free tree at the slow corner, a path of the same kind as the
+worst path of finish-a.

@@ -96,7 +96,7 @@ estimates.
      - 2026-12-22
      - working tree on 09a1d6d
      - global route, hold repair stopped
-     - -56.1
+     - -56.1 (first global route)
      -
      - -34.6
      - 238
@@ -116,7 +116,7 @@ estimates.
      - 2026-12-22
      - working tree on 09a1d6d
      - global route, hold repair stopped
-     - -81.1
+     - -81.1 (first global route)
      -
      - -41.5
      - 565
@@ -142,5 +142,35 @@ estimates.
      - 0
      -
      - 9,654.6
+   * - place-g
+     - 2026-12-23
+     - e26428c
+     - place
+     - +28.1
+     - 0
+     -
+     - 0
+     -
+     - 8,600.8
+   * - cts-g
+     - 2026-12-23
+     - e26428c
+     - clock tree
+     - -0.6
+     - -0.6
+     - +1.9
+     -
+     -
+     - 9,477.7
+   * - route_global-g
+     - 2026-12-23
+     - e26428c
+     - global route
+     - +13.1
+     - 0
+     - -4.3 (7 endpoints)
+     - 0
+     -
+     - 9,633.2
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to route-g).
