@@ -1,5 +1,5 @@
-Runs place-g to route-g: the netlist of the RTL check
-=====================================================
+Runs place-g to eco-g: the netlist of the RTL check
+===================================================
 
 These runs build the block from the synthesis with ``-nordff``
 (Synthesis for the RTL check) with ``make`` on 8 threads, from the committed flow
@@ -47,6 +47,45 @@ and 11,786 flops.
      - 62,475
      - 1,514 hold buffers and no overflow after the full reroute, with 7 hold
        misses on scan inputs of ``u_dta.upper_1`` (-18.1 ps in all)
+
+   * - route
+     - 1,955
+     - +25.5
+     - -9.0
+     - 62,475
+     - no violation after the sixth pass, 23.3 GB at the peak; timing from the
+       extracted layout, read at the start of the ECO stage
+
+The detailed route converged faster than route-a (32 minutes against 95),
+since the pin corner no longer overflows. On the extracted layout the block
+has 8 hold misses at the fast corner and 22 pins over the slew limit of
+320 ps, all loads of one select net (``net4702``, 82 AND3 inputs over
+14 x 44 um, driven by a BUFx6f):
+
+.. code-block:: text
+
+   _64290_/B                             320.0  344.7  -24.7 (VIOLATED)
+   _64223_/B                             320.0  344.6  -24.6 (VIOLATED)
+
+Sizing the driver up to BUFx16f left 11 pins at up to 4.9 ps over, so the
+wire itself is too long. The ECO stage now sizes the drivers of such nets
+first and then gives the farther half of the loads a buffer of their own.
+
+The ECO stage (eco-g) read the extracted layout, sized ``place4703`` up to
+BUFx16f, moved the 41 farther loads of ``net4702`` to a buffer of their own,
+inserted 58 hold buffers for 59 endpoints within the 4 ps margin, and rerouted
+the 119 nets that changed. The router's full passes took most of its 1,322 s
+(333 violations after the first pass, none after the fourth). Extracted again:
+
+.. code-block:: text
+
+   setup_wns_slow_ps            25.5
+   hold_wns_fast_ps             3.4
+   setup_violations             0
+   hold_violations              0
+   cells                        62534
+   max_slew_violations          0
+   drc_violations               0
 
 The memories' clock pins hang on leaves of the register tree 7 to 15 um away
 (the clock tree stage's macro clock report).

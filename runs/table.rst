@@ -172,5 +172,25 @@ estimates.
      - 0
      -
      - 9,633.2
+   * - route-g
+     - 2026-12-23
+     - e26428c
+     - detailed route
+     - +25.5 (extracted)
+     - 0
+     - -9.0 (8 endpoints)
+     - 0
+     - 0
+     - 9,633.2
+   * - eco-g
+     - 2026-12-23
+     - working tree on cc27b02
+     - ECO
+     - +25.5 (extracted)
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 9,639.6
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to route-g).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-g).
