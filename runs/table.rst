@@ -184,7 +184,7 @@ estimates.
      - 9,633.2
    * - eco-g
      - 2026-12-23
-     - working tree on cc27b02
+     - 93baa73
      - ECO
      - +25.5 (extracted)
      - 0
