@@ -186,7 +186,8 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha
 	@cat $(BUILD)/reports/final_summary.txt
 
 # The platform's KLayout technology names its LEF files relative to ORFS, so a copy with full paths is
-# written first. The fakerams have no layout, so their cells stay empty in the stream.
+# written first. The fakerams have no layout, so their cells stay empty in the stream. KLayout takes the
+# format from the file's extension, so the partial stream ends in .gds.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -196,9 +197,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(abspath $(BUILD))
 	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
-	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@.part \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(BUILD)/final.part.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
-	mv $@.part $@
+	mv $(BUILD)/final.part.gds $@
 
 # continuous integration through global placement
 ci-flow: $(BUILD)/reports/check_place_global.done $(BUILD)/reports/check_release.txt
