@@ -24,7 +24,7 @@ cts: $(BUILD)/cts.odb
 route_global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-finish: $(BUILD)/final.odb $(BUILD)/final.gds
+finish: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/reports/final.png
 FORCE:
 
 SDC_FILES := $(SDC_FUNC) constraints/clocks.sdc
@@ -129,6 +129,14 @@ $(STAMPS)/place_image.sha: $(IMAGE_INPUTS) FORCE
 
 $(BUILD)/reports/place.png: $(STAMPS)/place_image.sha
 	$(call run_stage,place_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(OPENROAD) flow/image.tcl)
+
+FINAL_IMAGE_INPUTS := $(COMMON_SCRIPTS) flow/image.tcl flow/image_view.tcl $(BUILD)/final.odb
+
+$(STAMPS)/final_image.sha: $(FINAL_IMAGE_INPUTS) FORCE
+	$(call digest,$(FINAL_IMAGE_INPUTS),$$(openroad -version))
+
+$(BUILD)/reports/final.png: $(STAMPS)/final_image.sha
+	$(call run_stage,final_image,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(OPENROAD) flow/image.tcl)
 
 # clock tree and repair at both corners
 CTS_INPUTS := $(COMMON_SCRIPTS) flow/cts.tcl $(BUILD)/place.odb $(SDC_FILES)

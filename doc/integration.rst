@@ -51,4 +51,10 @@ Power and routing
 
 The block's supply pins are on M9 and M8. Every third M7 track across the block
 is kept free for the chip's nets. The block's static drop is at most 3% of the
-supply on each rail, which the chip's own drop adds to.
+supply on each rail, which the chip's own drop adds to. That figure assumes that
+the chip feeds each rail from bumps about 43 um apart across the block and 50 um
+up it, with the rails offset by half a pitch, and that each bump's pad covers
+16 um of the M9 strap of its rail below it. The bump centers are those listed in
+the block's sign-off configuration. A sparser bump array or smaller pads raise
+the drop, and with a single contact of strap width at each bump the drop read
+4.2% on VDD and 5.4% on VSS (run signoff-g).

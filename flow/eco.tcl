@@ -73,6 +73,93 @@ set pins_before [net_pins $block]
 set places_before [cell_places $block]
 global_route -start_incremental
 
+# stray clock sinks
+# The tree builder can leave a register on a branch net that feeds leaf buffers, far from the branch's
+# driver, where its clock slew is that of the whole branch. Such a register moves to the nearest leaf
+# on the same branch if that leaf is nearer than the branch's driver.
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaves eq {}} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set leaf_net [[$best getFirstOutput] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr moved_sinks
+    puts "eco: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName], [um $best_distance] um away"
+  }
+}
+
+# port buffers
+# The scan chains are stitched after the ports get their buffers, so a chain's own ports meet its flops
+# directly. Each such port gets a buffer beside its pin here.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin] + [dbu 1]), [$core xMax] - [dbu 1])}]
+  set y [expr {min(max($pin_y, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 1])}]
+  set name [$bterm getName]
+  insert_buffer -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -buffer_cell $driver_cell -location [list [um $x] [um $y]] \
+    -buffer_name port_[regsub -all {[][]} $name _]
+  incr port_buffers
+  puts "eco: buffer at port $name"
+}
+
 # slew misses
 # Sizing up the driver needs no new tree, unlike buffering. Each round moves every driver of a violating pin
 # one size up its ladder and reads the slew again.

@@ -193,4 +193,4 @@ estimates.
      - 0
      - 9,639.6
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-g).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-g), ``signoff_g.rst`` (signoff-g, the first whole sign-off run).

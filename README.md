@@ -8,7 +8,7 @@ identical to the source. The block is one flat hard macro, `smg`, on ASAP7 with 
 (0.63 V, 100 C), under the memory release that withdraws the 256x128 SRAM: eight `fakeram_256x64` hold the
 reference validity bits and two `fakeregfile_128x64` the line buffer and the damage lists.
 
-![placed layout](runs/place.png)
+![routed layout of run eco-g](runs/final.png)
 
 The function, units, memories, clocks, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports, formats, ordering rules and register map in [the interface description](doc/interface.rst), what the
@@ -17,43 +17,44 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is not signed off, and no routed database of the frozen RTL exists yet. The full-size RTL passes its
-testbench, coverage and mutants under the sign-off command, and the design is placed on its floorplan with setup
-met at the slow corner (place-b). On the RTL before the last change, a first pass reached zero detailed-routing
-violations (route-a), and its fill and extraction (finish-a) read -28.4 ps of setup at SS and -6.3 ps of hold at
-FF. On the frozen RTL the clock tree meets both corners (cts-d, cts-e), but the global route leaves hold misses
-of up to 46 ps on the scan inputs of the pixel pin registers in the south-west corner, and the hold repair there
-stops making progress (route_global-c, -d and -e, in [runs/route_global_overflow.rst](runs/route_global_overflow.rst)
-and [runs/route_global_hold.rst](runs/route_global_hold.rst)). Detailed routing, the ECO, fill, GDS and a whole
-`signoff run` on the frozen RTL are still to do, so no sign-off figure past placement exists. The open items
-stand in [signoff/pending](signoff/pending).
+The block is not signed off. It is routed with no violation, and the first whole sign-off run on that layout
+(signoff-g) passed slack in both modes at every corner (25.5 ps of setup and 3.4 ps of hold to spare), DRC,
+LVS, routing, equivalence, gate simulation and crossings, and the project's own scripts. It failed four
+checks. The RTL check leaves 66 registers and 65 macro inputs unproved, which stays open. The static drop,
+one clock pin's slew and 24 scan ports without a buffer each have a fix in the configuration or the ECO stage
+that a second whole run has yet to confirm. The runs are in [the run table](runs/table.rst), the first whole
+run in [its record](runs/signoff_g.rst), and the open items in [the pending list](signoff/pending).
 
 ## RTL freeze
 
 The RTL is frozen at commit 120b9b2. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. CI runs the coverage check on every landing.
+failing test, named in its commit. CI runs the coverage check on every landing. Synthesis changed after the
+freeze (`-nordff`), and the RTL did not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000 (at most 100,000) | 56,216 after synthesis, 55,551 placed | first synthesis, place-b |
-| `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [runs/lanes.rst](runs/lanes.rst) |
-| throughput | 12 cycles a block (24 accepted at 32 lanes) | 23.998 cycles a block, open in signoff/pending | bench run `test=workload` |
+| cells | about 50,000 (at most 100,000) | 55,518 after synthesis, 62,534 routed | place-g, eco-g |
+| `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [the sizing record](runs/lanes.rst) |
+| throughput | 12 cycles a block (24 accepted at 32 lanes) | 23.998 cycles a block, open in the pending list | signoff-g, workload run |
 | classification latency | at most 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`) |
 | validity read | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`) |
-| starting utilization | 52% | 52.0% (55.2% placed) | place-b |
-| outline | 1.4 tall to 1 wide | core 138.8 x 194.4 um (1.401) | place-b |
-| scan chains | at most 600 flops, one clock each | 24 chains, at most 511 | place-b |
-| SLVT share | at most 32% | 0% | place-b |
-| setup at SS, placed | WNS no worse than -45 ps | +20.5 ps, ideal clocks | place-b |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | `signoff --only coverage` |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| starting utilization | 52% | 51.8% (55.0% with the scan flops) | place-g |
+| outline | 1.4 tall to 1 wide | core 138.3 x 194.4 um (1.405) | place-g |
+| scan chains | at most 600 flops, one clock each | 24 chains, at most 506 | place-g |
+| SLVT share | at most 32% | 0.36% | eco-g |
+| setup at SS | no negative slack | +25.5 ps | signoff-g |
+| hold at FF | no negative slack | +3.4 ps | signoff-g |
+| static drop | at most 3% | 4.22% VDD, 5.40% VSS with one contact a bump, 2.64% and 2.99% with 16 um pads | signoff-g |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-g |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | signoff-g |
 
-Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate and are estimates.
+Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate, and the power and
+drop figures on the macros' stated power, so all of them are estimates.
 
-Three mutants survive. Each changes behaviour only where no specified stimulus reaches it: an extra line-buffer
-read whose data nothing uses (`smg_neighbor`), a marker bit of the reference stream that is never read while
-first markers are at least 12 beats apart (`smg_stream_in`), and the validity clear's busy flag in a window
-where the order of a clear and an event is free (`smg_validity`).
+Three mutants survive, two of the 30 and one of the 20 in control. Each changes behaviour only where no
+specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
+of the reference stream that is never read while first markers are at least 12 beats apart (`smg_stream_in`),
+and the validity clear's busy flag in a window where the order of a clear and an event is free (`smg_validity`).
 
 ## Building and testing
 
@@ -72,10 +73,20 @@ its end:
 - the scan chain trace on the placed netlist with buffers and inverters spliced into its chains, and its failure
   on a cut link, a lone inverter, exchanged outputs and a short chain report (`tests/scan/chain_ends_bad.sh`).
 
-`make signoff` rebuilds every stage to GDS, runs the whole sign-off command and then the project's own scripts
-(the scan shift simulation in `tests/scan` and its chain trace on bad inputs, the four-state check of the final netlist, and the final target check
-with its bad inputs). It has not yet run to a verdict. `make place` builds the design through detailed placement in `build/smg`, one database a stage. A stage is
-rebuilt when the content of its inputs or settings changes.
+`make signoff` rebuilds every stage to GDS (synthesis, floorplan, placement, clock tree, global and detailed
+route, the ECO stage and finish), runs the whole sign-off command and then the project's own scripts: the scan
+shift simulation through every chain in `tests/scan` and its chain trace on bad inputs, the four-state check of
+the final netlist, and the final target check with its bad inputs. `SIGNOFF_ARGS=--record` writes the run's
+figures to `runs/signoff.csv`. A stage is rebuilt when the content of its inputs or settings changes, and the
+release check, the placement check and the layout pictures have content stamps of their own, so a fresh
+checkout whose `build` folder holds earlier results reruns nothing for a file's date. Each stage writes its
+database, log and reports to `build/smg`.
+
+The ECO stage (`flow/eco.tcl`) repairs the routed block on its extracted parasitics and routes again only the
+nets that it changed. It moves registers that the tree builder left on a branch net to the nearest leaf, gives
+the scan ports their buffers (the chains are stitched after the other ports are buffered), sizes up or splits
+the drivers of nets over the slew limit, sizes cells for setup and inserts hold buffers, which may be the kit's
+delay cells.
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and the ORFS ASAP7 platform under `$FLOW_HOME`. The
