@@ -1,4 +1,4 @@
-Runs place-g to eco-g: the netlist of the RTL check
+Runs place-g to eco-h: the netlist of the RTL check
 ===================================================
 
 These runs build the block from the synthesis with ``-nordff``
@@ -86,6 +86,14 @@ the 119 nets that changed. The router's full passes took most of its 1,322 s
    cells                        62534
    max_slew_violations          0
    drc_violations               0
+
+Eco-h ran the stage again from the same routed database after signoff-g,
+with two more steps ahead of the repair. It moved ``u_dta.upper_1[138]`` from
+the branch net ``clknet_2_1_0_u_dta.clock_1`` to the leaf
+``clknet_leaf_9_u_dta.clock_1`` 13 um away, and buffered ``scan_in[0]`` and
+the 23 ``scan_out`` ports beside their pins. It added 84 cells, rerouted 171
+nets in 1,300 s and ended at +23.6 ps setup and +3.2 ps hold on the extracted
+layout, with no slew miss and no routing violation.
 
 The memories' clock pins hang on leaves of the register tree 7 to 15 um away
 (the clock tree stage's macro clock report).

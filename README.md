@@ -8,7 +8,7 @@ identical to the source. The block is one flat hard macro, `smg`, on ASAP7 with 
 (0.63 V, 100 C), under the memory release that withdraws the 256x128 SRAM: eight `fakeram_256x64` hold the
 reference validity bits and two `fakeregfile_128x64` the line buffer and the damage lists.
 
-![routed layout of run eco-g](runs/final.png)
+![routed layout of run eco-h](runs/final.png)
 
 The function, units, memories, clocks, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports, formats, ordering rules and register map in [the interface description](doc/interface.rst), what the
@@ -17,13 +17,19 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is not signed off. It is routed with no violation, and the first whole sign-off run on that layout
-(signoff-g) passed slack in both modes at every corner (25.5 ps of setup and 3.4 ps of hold to spare), DRC,
-LVS, routing, equivalence, gate simulation and crossings, and the project's own scripts. It failed four
-checks. The RTL check leaves 66 registers and 65 macro inputs unproved, which stays open. The static drop,
-one clock pin's slew and 24 scan ports without a buffer each have a fix in the configuration or the ECO stage
-that a second whole run has yet to confirm. The runs are in [the run table](runs/table.rst), the first whole
-run in [its record](runs/signoff_g.rst), and the open items in [the pending list](signoff/pending).
+The block is routed with no violation and is not signed off. The last whole sign-off run (signoff-h, on
+eco-h) ended open: 26 checks passed, among them slack in both modes at every corner (23.6 ps of setup and
+3.2 ps of hold to spare), clocks, electrical, static drop, DRC, LVS, routing, equivalence, gate simulation and
+crossings, and the project's own scripts passed. Two checks stay open in [the pending list](signoff/pending).
+The RTL check leaves 66 of 11,908 registers and 65 of 892 macro inputs unproved, because synthesis tied off or
+merged nine register bits, and the throughput is 24 cycles a block at 32 lanes against the goal of 12. The
+runs are in [the run table](runs/table.rst), and the two whole runs in their records
+([signoff-g](runs/signoff_g.rst), [signoff-h](runs/signoff_h.rst)).
+
+Some margins are thin. The VSS drop is 2.99% against 3%, the port skew 28.6 ps against 30 ps and the hold
+slack 3.2 ps, so any change to the grid, the tree or the memories' power needs a whole run again. The scan
+ports get their buffers only in the ECO stage, and a register that the tree builder leaves on a branch net is
+moved to a leaf there too, since neither is yet done in the stage where it belongs.
 
 ## RTL freeze
 
@@ -33,20 +39,20 @@ freeze (`-nordff`), and the RTL did not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000 (at most 100,000) | 55,518 after synthesis, 62,534 routed | place-g, eco-g |
+| cells | about 50,000 (at most 100,000) | 55,518 after synthesis, 62,559 routed | place-g, eco-h |
 | `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [the sizing record](runs/lanes.rst) |
-| throughput | 12 cycles a block (24 accepted at 32 lanes) | 23.998 cycles a block, open in the pending list | signoff-g, workload run |
+| throughput | 12 cycles a block (24 accepted at 32 lanes) | 23.998 cycles a block, open in the pending list | signoff-h, workload run |
 | classification latency | at most 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`) |
 | validity read | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`) |
 | starting utilization | 52% | 51.8% (55.0% with the scan flops) | place-g |
 | outline | 1.4 tall to 1 wide | core 138.3 x 194.4 um (1.405) | place-g |
 | scan chains | at most 600 flops, one clock each | 24 chains, at most 506 | place-g |
-| SLVT share | at most 32% | 0.36% | eco-g |
-| setup at SS | no negative slack | +25.5 ps | signoff-g |
-| hold at FF | no negative slack | +3.4 ps | signoff-g |
-| static drop | at most 3% | 4.22% VDD, 5.40% VSS with one contact a bump, 2.64% and 2.99% with 16 um pads | signoff-g |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-g |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | signoff-g |
+| SLVT share | at most 32% | 0.36% | eco-h |
+| setup at SS | no negative slack | +23.6 ps | signoff-h |
+| hold at FF | no negative slack | +3.2 ps | signoff-h |
+| static drop | at most 3% | 2.64% VDD, 2.99% VSS, with the bump pads of the integration notes | signoff-h |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-h |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | signoff-h |
 
 Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate, and the power and
 drop figures on the macros' stated power, so all of them are estimates.
