@@ -265,7 +265,8 @@ Scan
 Scan replaces every flop but those of the two reset synchronizers by ``SDFH``
 cells, in chains of at most 600 flops, one clock domain a chain, on
 ``scan_in[23:0]`` and ``scan_out[23:0]``, which the RTL declares. Chain 0 holds
-the ring domain. ``test_mode`` bypasses both reset synchronizers so that resets
+the ring domain. Each scan port has a buffer beside its pin, like every other
+port. ``test_mode`` bypasses both reset synchronizers so that resets
 are controlled from the pins during test.
 
 Floorplan
@@ -275,11 +276,11 @@ The outline is a rectangle 1.4 tall to 1 wide, sized for 52% starting
 utilization. The plan's estimate of 6,650 um2 of standard cells and 6,180 um2 of
 macros (eight 16.72 x 42 um fakerams and two 8.36 x 33.6 um register files)
 gives a core of about 133 um by 186 um. The flow recomputes the size from the
-synthesized area. At ``LANES`` = 32 synthesis gives 7,756 um2 of cells, so
-(7,756 + 6,180) / 0.52 = 26,800 um2, and with a height of 1.4 times the width
-the core is 138.3 um wide and 194.4 um tall on the row and track grid, at 51.8%
+synthesized area. At ``LANES`` = 32 synthesis gives 7,895 um2 of cells, so
+(7,895 + 6,180) / 0.52 = 27,067 um2, and with a height of 1.4 times the width
+the core is 139.1 um wide and 194.4 um tall on the row and track grid, at 52.1%
 starting utilization. The scan flops that replace the plain flops after
-synthesis raise the utilization to 55.0% before placement (run place-g).
+synthesis raise the utilization to 55.4% before placement (run place-i).
 
 Data flows from west to east. The 1,024 pixel pins take the lower part of the
 west edge on M4 and M6, in lane order, so that each sub-block row of the

@@ -29,7 +29,7 @@ The four failures of signoff-g are gone or listed:
      - 2.64% and 2.99%
    * - rtl, unproved registers and macro inputs
      - 66 and 65, failed
-     - 66 and 65, open in ``signoff/pending``
+     - 66 and 65, open in ``signoff/pending`` at the time
    * - slack, setup and hold
      - +25.5 ps and +3.4 ps
      - +23.6 ps and +3.2 ps

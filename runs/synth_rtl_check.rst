@@ -42,6 +42,28 @@ registers and the line-buffer and damage-list inputs that they feed
 (``flush_row_value``, ``queue_flush_row``, ``forward_rect``,
 ``buffer_frame``, ``partial_8``) are not proved. A trial that set ``keep`` on
 every flop before the coarse optimizations left the same 66 registers
-unproved, and added 1,660 cells, so it was not kept. This miss stays open in
-``signoff/pending``. The structure check's scan-port findings in the second
+unproved, and added 1,660 cells, so it was not kept. This miss stood in
+``signoff/pending`` until the change of the next section. The structure check's scan-port findings in the second
 run come from the floorplan database, whose chains are not yet stitched.
+
+Constant registers
+------------------
+
+The nine registers came from the optimizations' freedom with don't-care
+values. A register with a constant input and no reset starts from any value,
+so the optimizer may take it as the constant from the first cycle, and the RTL
+check, which lets each unpaired register of the RTL start anywhere, cannot
+follow. ``flow/synth.tcl`` now runs the steps of ``synth`` one by one with
+``-keepdc`` on every optimization, and keeps ``-nordff`` for the read ports.
+The synthesized netlist then has 56,659 cells and 11,898 flops (112 more), and
+``signoff run --only size,rtl`` on its floorplan database proved every
+register and macro input in 40 s:
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 8 items passed, 40 s
+           fail pending/registers: nothing fails under the pending row smg:rtl:registers: remove the row
+           fail pending/macros: nothing fails under the pending row smg:rtl:macros: remove the row
+
+The two failures are the pending rows of the earlier miss, which go with the
+whole run on this netlist.

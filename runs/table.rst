@@ -202,5 +202,45 @@ estimates.
      - 0
      - 0
      - 9,641.4
+   * - place-i
+     - 2026-12-23
+     - working tree on e2637ef
+     - place
+     - +1.6
+     - 0
+     -
+     - 0
+     -
+     - 8,782.7
+   * - cts-i
+     - 2026-12-23
+     - working tree on e2637ef
+     - clock tree
+     - -0.1
+     - -0.1
+     - +1.9
+     -
+     -
+     - 9,657.2
+   * - route_global-i
+     - 2026-12-23
+     - working tree on e2637ef
+     - global route
+     - -4.3
+     - -4.3
+     - +2.7
+     - 0
+     -
+     - 9,782.0
+   * - route-i
+     - 2026-12-23
+     - working tree on e2637ef
+     - detailed route
+     - -12.5 (extracted)
+     - -18.2
+     - -2.8 (extracted)
+     - 0
+     - 0
+     - 9,782.0
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i).

@@ -20,33 +20,41 @@ that covers each in [the review table](doc/design_review.rst).
 The block is routed with no violation and is not signed off. The last whole sign-off run (signoff-h, on
 eco-h) ended open: 26 checks passed, among them slack in both modes at every corner (23.6 ps of setup and
 3.2 ps of hold to spare), clocks, electrical, static drop, DRC, LVS, routing, equivalence, gate simulation and
-crossings, and the project's own scripts passed. Two checks stay open in [the pending list](signoff/pending).
-The RTL check leaves 66 of 11,908 registers and 65 of 892 macro inputs unproved, because synthesis tied off or
-merged nine register bits, and the throughput is 24 cycles a block at 32 lanes against the goal of 12. The
-runs are in [the run table](runs/table.rst), and the two whole runs in their records
-([signoff-g](runs/signoff_g.rst), [signoff-h](runs/signoff_h.rst)).
+crossings, and the project's own scripts passed. Two checks were open. The RTL check left 66 of 11,908
+registers and 65 of 892 macro inputs unproved, because synthesis had tied off or merged nine register bits,
+and the throughput is 24 cycles a block at 32 lanes against the goal of 12.
 
-Some margins are thin. The VSS drop is 2.99% against 3%, the port skew 28.6 ps against 30 ps and the hold
-slack 3.2 ps, so any change to the grid, the tree or the memories' power needs a whole run again. The scan
-ports get their buffers only in the ECO stage, and a register that the tree builder leaves on a branch net is
-moved to a leaf there too, since neither is yet done in the stage where it belongs.
+Synthesis has changed since signoff-h. It now keeps constant registers (`-keepdc` on every optimization),
+and the RTL check proves every register and macro input of that netlist on its floorplan database. The flow
+on this synthesis has reached detailed routing with no violation (route-i), but its ECO stage has not
+finished and no whole sign-off run exists on it yet, so the figures below are those of the netlist of
+signoff-h unless a row names an -i run. The throughput goal stays open in [the pending list](signoff/pending).
+The runs are in [the run table](runs/table.rst), the two whole runs in their records
+([signoff-g](runs/signoff_g.rst), [signoff-h](runs/signoff_h.rst)), and the runs on the new synthesis in
+[theirs](runs/route_i.rst).
+
+Some margins are thin. In signoff-h the VSS drop was 2.99% against 3%, the port skew 28.6 ps against 30 ps and
+the hold slack 3.2 ps, and on the new synthesis the extracted route-i misses setup by 12.5 ps before its ECO,
+so any change to the grid, the tree or the memories' power needs a whole run again. The scan ports get their
+buffers only in the ECO stage, and a register that the tree builder leaves on a branch net is moved to a leaf
+there too, since neither is yet done in the stage where it belongs.
 
 ## RTL freeze
 
 The RTL is frozen at commit 120b9b2. A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. CI runs the coverage check on every landing. Synthesis changed after the
-freeze (`-nordff`), and the RTL did not.
+freeze (`-nordff`, `-keepdc`), and the RTL did not.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000 (at most 100,000) | 55,518 after synthesis, 62,559 routed | place-g, eco-h |
+| cells | about 50,000 (at most 100,000) | 56,659 after synthesis, 63,757 routed; 55,518 and 62,559 for signoff-h | place-i, route-i, eco-h |
 | `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [the sizing record](runs/lanes.rst) |
 | throughput | 12 cycles a block (24 accepted at 32 lanes) | 23.998 cycles a block, open in the pending list | signoff-h, workload run |
 | classification latency | at most 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`) |
 | validity read | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`) |
-| starting utilization | 52% | 51.8% (55.0% with the scan flops) | place-g |
-| outline | 1.4 tall to 1 wide | core 138.3 x 194.4 um (1.405) | place-g |
-| scan chains | at most 600 flops, one clock each | 24 chains, at most 506 | place-g |
+| starting utilization | 52% | 52.1% (55.4% with the scan flops) | place-i |
+| outline | 1.4 tall to 1 wide | core 139.05 x 194.4 um (1.398) | place-i |
+| scan chains | at most 600 flops, one clock each | 24 chains, at most 511 | place-i |
 | SLVT share | at most 32% | 0.36% | eco-h |
 | setup at SS | no negative slack | +23.6 ps | signoff-h |
 | hold at FF | no negative slack | +3.2 ps | signoff-h |
