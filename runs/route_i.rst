@@ -1,5 +1,5 @@
-Runs place-i to signoff-i: the netlist with constant registers kept
-===================================================================
+Runs place-i to eco-i: the netlist with constant registers kept
+==============================================================
 
 These runs build the block from the synthesis with ``-keepdc`` (Synthesis for
 the RTL check, section Constant registers), with ``make`` on 8 threads and the
@@ -58,8 +58,24 @@ scan ports, split one net over the slew limit (``net6157``, 23 loads moved),
 resized one cell for setup and inserted 72 hold buffers. Its first detailed
 route of the 201 changed nets stopped after its third pass with DRT-1231 on
 four pins of nets it had not touched, as the stage expects. It destroyed those
-nets' wires and started the route again. That second route was still running
-when these records were written, so eco-i has no extracted figure, and no
-whole sign-off run exists on this netlist. The rtl check passed on its
-floorplan database (Synthesis for the RTL check, section Constant registers),
-and CI passed on the flow with this synthesis.
+nets' wires and started the route again. The second route did not converge.
+It ended after 64 passes with 149 violations, 141 of them M1 and M2 spacing
+between the supply rails and the output nets of clock gates
+(``u_damage.entry[1].entry_clock``, ``u_dta.clock_4``, ``u_dta.clock_5`` and
+others), which neither route had been asked to change. The stage took 2,851 s:
+
+.. code-block:: text
+
+   setup_wns_slow_ps            10.8
+   hold_wns_fast_ps             -4.2
+   hold_violations              7
+   drc_violations               149
+
+The stage writes its database whatever the router's count, so finish-i
+streamed a GDS of this layout, but no whole sign-off run was started on it,
+since its routing check would fail. The rtl check passed on the floorplan
+database of this netlist (Synthesis for the RTL check, section Constant
+registers), and CI passed on the flow with this synthesis. Not yet tried: an
+ECO route that destroys the wires of the clock-gate nets next to the changed
+cells as well, as after DRT-1231, or a fresh detailed route of eco-i's global
+route.

@@ -242,5 +242,15 @@ estimates.
      - 0
      - 0
      - 9,782.0
+   * - eco-i
+     - 2026-12-23
+     - working tree on e2637ef
+     - ECO, route not converged
+     - +10.8 (extracted)
+     - 0
+     - -4.2 (7 endpoints)
+     -
+     - 149
+     - 9,791.3
 
 Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i).

@@ -26,15 +26,15 @@ and the throughput is 24 cycles a block at 32 lanes against the goal of 12.
 
 Synthesis has changed since signoff-h. It now keeps constant registers (`-keepdc` on every optimization),
 and the RTL check proves every register and macro input of that netlist on its floorplan database. The flow
-on this synthesis has reached detailed routing with no violation (route-i), but its ECO stage has not
-finished and no whole sign-off run exists on it yet, so the figures below are those of the netlist of
-signoff-h unless a row names an -i run. The throughput goal stays open in [the pending list](signoff/pending).
+on this synthesis reached detailed routing with no violation (route-i), but the detailed route of its ECO
+stage did not converge and left 149 spacing violations at clock-gate nets (eco-i), so no whole sign-off run
+exists on it yet, and the figures below are those of the netlist of signoff-h unless a row names an -i run. The throughput goal stays open in [the pending list](signoff/pending).
 The runs are in [the run table](runs/table.rst), the two whole runs in their records
 ([signoff-g](runs/signoff_g.rst), [signoff-h](runs/signoff_h.rst)), and the runs on the new synthesis in
 [theirs](runs/route_i.rst).
 
 Some margins are thin. In signoff-h the VSS drop was 2.99% against 3%, the port skew 28.6 ps against 30 ps and
-the hold slack 3.2 ps, and on the new synthesis the extracted route-i misses setup by 12.5 ps before its ECO,
+the hold slack 3.2 ps, and on the new synthesis eco-i misses hold by 4.2 ps on 7 endpoints,
 so any change to the grid, the tree or the memories' power needs a whole run again. The scan ports get their
 buffers only in the ECO stage, and a register that the tree builder leaves on a branch net is moved to a leaf
 there too, since neither is yet done in the stage where it belongs.
