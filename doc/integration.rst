@@ -55,6 +55,33 @@ supply on each rail, which the chip's own drop adds to. That figure assumes that
 the chip feeds each rail from bumps about 43 um apart across the block and 50 um
 up it, with the rails offset by half a pitch, and that each bump's pad covers
 16 um of the M9 strap of its rail below it. The bump centers are those listed in
-the block's sign-off configuration. A sparser bump array or smaller pads raise
-the drop, and with a single contact of strap width at each bump the drop read
-4.2% on VDD and 5.4% on VSS (run signoff-g).
+the block's sign-off configuration.
+
+On the workload at 1.1 GHz the block draws 56.9 mW at the typical corner, of
+which 30.9 mW is in the ten macros (run ir-h2 on eco-h). The macro power is the
+kit views' own. Their clock pin alone gives about 3 mW a macro at 1.1 GHz
+(1.345 pJ an edge), which covers the 3 mW for each 256x64 and the 2 mW for each
+128x64 that the drop analysis assumes at full rate. Both runs below read the
+routed block eco-h, and their figures are estimates, because the fakeram views
+are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD drop
+     - VSS drop
+     - run
+   * - nine points 2 um apart along the strap under each 16 um pad
+     - 1.68%
+     - 2.18%
+     - ir-h2
+   * - one point at each bump center
+     - 2.47%
+     - 3.66%
+     - ir-h2-sparse
+
+A sparser bump array or smaller pads raise the drop. With one point at each
+bump, the VSS drop exceeds the block's limit in the south-west and north-west
+corners of the core, within 43 um of the west edge, because the first column
+of VSS bumps lies 47 um in from that edge. It is worst at (23 um, 194 um).

@@ -42,10 +42,12 @@ fails() { \
 }
 endef
 
-SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad release_bad
+SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad release_bad macro_power macro_power_bad
+SIGNOFF_INSTANCE_POWER = build/signoff/$(DESIGN)/power/instances.tsv
 
 # The sign-off command runs beside the project's own checks. Every step runs to its end even after a
-# failure, and the count decides.
+# failure, and the count decides. The macro power check reads the command's instance power, so it waits
+# for the command.
 signoff: finish
 	@rm -rf $(SIGNOFF_CHECKS_DIR) && mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@$(signoff_step); \
@@ -59,6 +61,8 @@ signoff: finish
 	step targets_bad sh tests/check_final_bad.sh $(FLOORPLAN_DB) $(FINAL_DB) $(FINAL_NETLIST) $(SIGNOFF_CHECKS_DIR)/final_bad; \
 	step release_bad sh tests/check_release_bad.sh $(SIGNOFF_CHECKS_DIR)/release_bad; \
 	wait; \
+	step macro_power tclsh flow/check_macro_power.tcl $(SIGNOFF_INSTANCE_POWER) signoff/smg.toml; \
+	step macro_power_bad sh tests/check_macro_power_bad.sh $(SIGNOFF_INSTANCE_POWER) $(SIGNOFF_CHECKS_DIR)/macro_power_bad; \
 	echo; echo "signoff: last lines of the command's output, all of it in $(SIGNOFF_CHECKS_DIR)/signoff.log"; \
 	tail -40 $(SIGNOFF_CHECKS_DIR)/signoff.log 2>/dev/null || echo "signoff: the command left no output"; \
 	for name in $(filter-out signoff,$(SIGNOFF_STEPS)); do \
