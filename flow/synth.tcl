@@ -37,26 +37,9 @@ read_slang --top $design --keep-hierarchy --compat=vcs --ignore-assertions -G LA
 hierarchy -check -top $design
 
 # coarse synthesis, flat
-# These are the steps of synth with -keepdc on every optimization. Without it, a register whose input is
-# constant but whose start value is not became a constant, which the RTL check cannot pair. The read
-# ports keep their registers outside (-nordff), since merged into the ports they came out as flops of
-# the read address, which no register of the RTL matches either.
-yosys proc
-flatten
-opt_expr -keepdc
-opt_clean
-check
-opt -nodffe -nosdff -keepdc
-fsm
-opt -keepdc
-wreduce -keepdc
-peepopt
-opt_clean
-alumacc
-share
-opt -keepdc
-memory -nomap -nordff
-opt_clean
+# -nordff keeps the registers in front of and behind the small arrays' read ports as the RTL's own flops.
+# Merged into the ports, they came out as flops of the read address, which no register of the RTL matches.
+synth -flatten -noabc -nordff -run :fine -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
 
 # The scan step keeps the reset synchronizers' flops, which need an asynchronous reset, and finds them
 # by these instance paths, since flattening drops the module boundaries.
@@ -69,16 +52,10 @@ close $channel
 delete t:\$scopeinfo
 
 # fine synthesis
-opt -fast -full -keepdc
-memory_map
-opt -full -keepdc
-techmap -map +/techmap.v -map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
-opt -fast -keepdc
-hierarchy -check
-check
+synth -top $design -noabc -nordff -run fine: -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
 chformal -remove
 renames -wire
-opt -purge -keepdc
+opt -purge
 
 # flops on the primary threshold
 set dont_use_args {}
@@ -87,7 +64,7 @@ foreach pattern $dont_use_cells {
 }
 set seq_lib [lsearch -inline -glob $cell_libs(slow) *SEQ_[lindex $vt_flavors 0]_SS_*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
-opt -keepdc
+opt
 setundef -zero
 
 # gate mapping for delay at the slow corner

@@ -93,7 +93,7 @@ module smg
   logic         damage_valid;
   logic         damage_bit;
 
-  logic [7:0]   flush_row;
+  logic [5:0]   flush_ctu_row;
   logic [3:0]   flush_frame;
   logic [7:0]   flush_last_column;
 
@@ -209,7 +209,7 @@ module smg
     .query_ctu         (query_ctu),
     .query_row         (query_row),
     .query_column      (query_column),
-    .flush_row         (flush_row),
+    .flush_ctu_row     (flush_ctu_row),
     .flush_frame       (flush_frame),
     .flush_last_column (flush_last_column),
     .row_error_set     (row_error_set),
@@ -313,7 +313,7 @@ module smg
     .block_valid      (block_valid),
     .block            (block),
     .block_sao        (block_sao),
-    .flush_row        (flush_row),
+    .flush_ctu_row    (flush_ctu_row),
     .flush_frame      (flush_frame),
     .flush_last_column(flush_last_column),
     .credit           (credit),

@@ -42,7 +42,7 @@ module smg_damage #(
   logic        session_listed [16];
   logic [15:0] session_marks [16];
   logic [1:0]  buffer_valid [16];
-  logic [3:0]  buffer_frame [16][2];
+  logic [3:1]  buffer_frame [16][2];
   logic [1:0]  buffer_commit [16];
   logic [3:0]  buffer_count [16][2];
 
@@ -103,10 +103,10 @@ module smg_damage #(
   logic        job_pop;
 
   logic        merge_valid;
-  logic [5:0]  merge_address;
+  logic [4:0]  merge_address;
   logic [31:0] merge_rect;
   logic        forward_valid;
-  logic [5:0]  forward_address;
+  logic [4:0]  forward_address;
   logic [31:0] forward_rect;
   logic [31:0] merge_base;
   logic [31:0] merged;
@@ -202,8 +202,9 @@ module smg_damage #(
   assign current = session_current[operation_session];
   assign marks = session_marks[operation_session];
   assign valid = buffer_valid[operation_session];
-  assign frame[0] = buffer_frame[operation_session][0];
-  assign frame[1] = buffer_frame[operation_session][1];
+  // a buffer only holds frames whose bit 0 is its side, so that bit is not stored
+  assign frame[0] = {buffer_frame[operation_session][0], 1'b0};
+  assign frame[1] = {buffer_frame[operation_session][1], 1'b1};
   assign commit = buffer_commit[operation_session];
   assign count[0] = buffer_count[operation_session][0];
   assign count[1] = buffer_count[operation_session][1];
@@ -286,8 +287,8 @@ module smg_damage #(
   always_ff @(posedge clk) begin
     if (operation_valid) begin
       session_current[operation_session] <= next_current;
-      buffer_frame[operation_session][0] <= next_frame[0];
-      buffer_frame[operation_session][1] <= next_frame[1];
+      buffer_frame[operation_session][0] <= next_frame[0][3:1];
+      buffer_frame[operation_session][1] <= next_frame[1][3:1];
       buffer_commit[operation_session] <= next_commit;
       buffer_count[operation_session][0] <= next_count[0];
       buffer_count[operation_session][1] <= next_count[1];
@@ -346,7 +347,7 @@ module smg_damage #(
 
   always_ff @(posedge clk) begin
     if (merge_go) begin
-      merge_address <= {queue_session[queue_read], queue_side[queue_read], 1'b1};
+      merge_address <= {queue_session[queue_read], queue_side[queue_read]};
       merge_rect <= queue_rect[queue_read];
     end
     if (merge_valid) begin
@@ -367,7 +368,7 @@ module smg_damage #(
   always_comb begin
     write_enable = store_go || merge_valid;
     if (merge_valid) begin
-      write_address = {merge_address, 1'b1};
+      write_address = {merge_address, 2'd3};
       write_data = {merged, merged};
       write_mask = {{32{1'b1}}, 32'd0};
     end else begin
@@ -401,7 +402,7 @@ module smg_damage #(
   // The list of the row's frame is read at every CTU row start, once the frame
   // start has passed the state stage and no write to its buffer is waiting.
   always_comb begin
-    load_busy = merge_valid && merge_address[5:1] == {load_session, load_side};
+    load_busy = merge_valid && merge_address == {load_session, load_side};
     for (int i = 0; i < JOB_DEPTH; i++) begin
       if (3'(2'(i - int'(queue_read))) < queue_count && queue_session[i] == load_session && queue_side[i] == load_side) begin
         load_busy = 1'b1;

@@ -290,7 +290,7 @@ module smg_dta #(
   for (genvar pair = 0; pair < 32; pair++) begin : gen_term
     assign level_0[pair] = {4'b0000, maximum[pair]};
   end
-  assign level_0[32] = {2'b11, ~threshold_4};
+  assign level_0[32] = {2'b00, ~threshold_4};
 
   // sum level 1
   // the 32 correction bits fill the free carry-in of every compressor of the
@@ -424,7 +424,9 @@ module smg_dta #(
   end
 
   // threshold compare
-  assign total = partial_8[0] + partial_8[1] + {16'd0, correction_8};
+  // the two upper bits of the inverted threshold join here, since in the tree
+  // they would stay constant in the registers of every stage
+  assign total = partial_8[0] + partial_8[1] + {16'd0, correction_8} + 17'h18000;
 
   smg_clock_gate u_gate_9 (
     .clk        (clk),

@@ -8,7 +8,7 @@ module smg_neighbor
   input  logic        block_valid,
   input  block_t      block,
   input  logic [59:0] block_sao,
-  input  logic [7:0]  flush_row,
+  input  logic [5:0]  flush_ctu_row,
   input  logic [3:0]  flush_frame,
   input  logic [7:0]  flush_last_column,
   output logic        credit,
@@ -39,7 +39,7 @@ module smg_neighbor
   localparam logic FLUSH_MISSING = 1'b1;
 
   block_t      queue_block [4];
-  logic [7:0]  queue_flush_row [4];
+  logic [5:0]  queue_flush_ctu_row [4];
   logic [3:0]  queue_flush_frame [4];
   logic [7:0]  queue_flush_last_column [4];
   logic [1:0]  queue_write;
@@ -66,7 +66,6 @@ module smg_neighbor
   logic        flush_pending;
   logic [2:0]  flush_pending_word;
   logic        flush_issue;
-  logic [2:0]  flush_return;
   logic [63:0] flush_decisions;
 
   logic [63:0] upper_word;
@@ -100,7 +99,7 @@ module smg_neighbor
   always_ff @(posedge clk) begin
     if (block_valid) begin
       queue_block[queue_write] <= block;
-      queue_flush_row[queue_write] <= flush_row;
+      queue_flush_ctu_row[queue_write] <= flush_ctu_row;
       queue_flush_frame[queue_write] <= flush_frame;
       queue_flush_last_column[queue_write] <= flush_last_column;
     end
@@ -163,7 +162,7 @@ module smg_neighbor
         end
         STEP_FLUSH: begin
           if (flush_issued && !flush_pending) begin
-            step <= flush_return;
+            step <= flush_mode == FLUSH_MISSING ? STEP_READ : STEP_SAO;
           end
         end
         STEP_READ: begin
@@ -211,16 +210,14 @@ module smg_neighbor
       flush_mode <= FLUSH_MISSING;
       flush_session <= queue_block[queue_read].session;
       flush_frame_value <= queue_flush_frame[queue_read];
-      flush_row_value <= queue_flush_row[queue_read];
+      flush_row_value <= {queue_flush_ctu_row[queue_read], 2'b11};
       flush_last_word <= queue_flush_last_column[queue_read][7:5];
-      flush_return <= STEP_READ;
     end else if (step == STEP_LAST && current.frame_end) begin
       flush_mode <= FLUSH_FRAME_END;
       flush_session <= current.session;
       flush_frame_value <= current.frame;
       flush_row_value <= current.row;
       flush_last_word <= current.column[7:5];
-      flush_return <= STEP_SAO;
     end
   end
 

@@ -50,7 +50,7 @@ module smg_stream_in
   output logic [7:0]   query_row,
   output logic [7:0]   query_column,
 
-  output logic [7:0]   flush_row,
+  output logic [5:0]   flush_ctu_row,
   output logic [3:0]   flush_frame,
   output logic [7:0]   flush_last_column,
 
@@ -422,10 +422,10 @@ module smg_stream_in
     end
   end
 
-  // the pending last block row of the session's previous CTU row
+  // the session's previous CTU row, whose last block row is pending
   always_ff @(posedge clk) begin
     if (start_valid && row_error && expected != 6'd0) begin
-      flush_row <= {expected - 6'd1, 2'b11};
+      flush_ctu_row <= expected - 6'd1;
       flush_frame <= current_frame;
       flush_last_column <= current_width - 8'd1;
     end

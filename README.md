@@ -24,9 +24,11 @@ crossings, and the project's own scripts passed. Two checks were open. The RTL c
 registers and 65 of 892 macro inputs unproved, because synthesis had tied off or merged nine register bits,
 and the throughput is 24 cycles a block at 32 lanes against the goal of 12.
 
-Synthesis has changed since signoff-h. It now keeps constant registers (`-keepdc` on every optimization),
-and the RTL check proves every register and macro input of that netlist on its floorplan database. The flow
-on this synthesis reached detailed routing with no violation (route-i), but the detailed route of its ECO
+Synthesis has changed since signoff-h. The -i runs used a synthesis that kept constant registers (`-keepdc` on
+every optimization). That option is removed again, and the RTL now writes those registers as constants or as
+the registers that they equal, so the RTL check proves every register and macro input of the new netlist on its
+floorplan database ([the record](runs/synth_rtl_check.rst)). The flow on the `-keepdc` synthesis reached
+detailed routing with no violation (route-i), but the detailed route of its ECO
 stage did not converge and left 149 spacing violations at clock-gate nets (eco-i), so no whole sign-off run
 exists on it yet, and the figures below are those of the netlist of signoff-h unless a row names an -i run. The throughput goal stays open in [the pending list](signoff/pending).
 The runs are in [the run table](runs/table.rst), the two whole runs in their records
@@ -43,7 +45,8 @@ there too, since neither is yet done in the stage where it belongs.
 
 The RTL is frozen at commit 120b9b2. A later RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. CI runs the coverage check on every landing. Synthesis changed after the
-freeze (`-nordff`, `-keepdc`), and the RTL did not.
+freeze (`-nordff`). The RTL changed once after it, where the RTL check named registers that always hold one
+value or equal another register.
 
 | target | specification | measured | run |
 |---|---|---|---|
