@@ -73,93 +73,6 @@ set pins_before [net_pins $block]
 set places_before [cell_places $block]
 global_route -start_incremental
 
-# stray clock sinks
-# The tree builder can leave a register on a branch net that feeds leaf buffers, far from the branch's
-# driver, where its clock slew is that of the whole branch. Such a register moves to the nearest leaf
-# on the same branch if that leaf is nearer than the branch's driver.
-set moved_sinks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-    continue
-  }
-  set leaves {}
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-      lappend leaves $inst
-    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$leaves eq {}} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [$driver getLocation] driver_x driver_y
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    set leaf_net [[$best getFirstOutput] getNet]
-    $iterm disconnect
-    $iterm connect $leaf_net
-    incr moved_sinks
-    puts "eco: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName], [um $best_distance] um away"
-  }
-}
-
-# port buffers
-# The scan chains are stitched after the ports get their buffers, so a chain's own ports meet its flops
-# directly. Each such port gets a buffer beside its pin here.
-set core [$block getCoreArea]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set x [expr {min(max($pin_x, [$core xMin] + [dbu 1]), [$core xMax] - [dbu 1])}]
-  set y [expr {min(max($pin_y, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 1])}]
-  set name [$bterm getName]
-  insert_buffer -net [get_nets [string map {[ \[ ] \]} [$net getName]]] -buffer_cell $driver_cell -location [list [um $x] [um $y]] \
-    -buffer_name port_[regsub -all {[][]} $name _]
-  incr port_buffers
-  puts "eco: buffer at port $name"
-}
-
 # slew misses
 # Sizing up the driver needs no new tree, unlike buffering. Each round moves every driver of a violating pin
 # one size up its ladder and reads the slew again.
@@ -314,19 +227,32 @@ foreach name [dict keys $changed_nets] {
 puts "eco: $added cells added, $resized resized, $removed removed, [dict size $changed_nets] nets to reroute"
 global_route -end_incremental -allow_congestion
 
-# detailed route of the changed nets
+# The router reads a kept wire without the taper that it drew at the pins of a net with a non-default rule,
+# and then holds those pins and stubs to the rule's double spacing, mostly against the rails, which no route
+# can repair (eco-i: 141 markers on the clock-gate and root nets). A kept net gives up its rule for the route.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
 # A pin of a net that the repair never touched can lose its access to a new neighbor (DRT-1231). The wire
-# of that net is then destroyed as well, and the route runs again.
-if {[dict size $changed_nets] > 0} {
+# of that net is then destroyed as well, and the route runs again in the same session, which starts from
+# the stopped run's state and markers.
+proc route_nets {} {
+  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) \
+      detailed_route -output_drc [file join $::report_dir eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) \
         -drc_report_iter_step 10 -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
-      break
+      return [drt::detailed_route_num_drvs]
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$attempt == 3 || $pins eq {}} {
@@ -342,15 +268,42 @@ if {[dict size $changed_nets] > 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[dict exists $::rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $::rules [$net getName]]
+        dict unset ::rules [$net getName]
+      }
     }
   }
-  set violations [drt::detailed_route_num_drvs]
+}
+
+# detailed route of the changed nets
+if {[dict size $changed_nets] > 0} {
+  set violations [route_nets]
 } else {
   set markers [$block findMarkerCategory DRC]
   if {$markers eq "NULL"} {
     error "eco: route.odb holds no DRC markers from its detailed route"
   }
   set violations [$markers getMarkerCount]
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
+# whole-block route
+# Where the changed nets' route leaves violations, every signal wire is destroyed and the block is routed
+# again on its guides, as in the route stage, with every rule given back.
+if {$violations > 0} {
+  puts "eco: $violations violations after the route of the changed nets, routing every net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set violations [route_nets]
+}
+if {$violations > 0} {
+  error "eco: the detailed route left $violations violations (eco_drc.rpt)"
 }
 
 # The kit's technology LEF carries no antenna rules, so this check has nothing to hold.
