@@ -275,12 +275,33 @@ Floorplan
 The outline is a rectangle 1.4 tall to 1 wide, sized for 52% starting
 utilization. The plan's estimate of 6,650 um2 of standard cells and 6,180 um2 of
 macros (eight 16.72 x 42 um fakerams and two 8.36 x 33.6 um register files)
-gives a core of about 133 um by 186 um. The flow recomputes the size from the
-synthesized area. At ``LANES`` = 32 synthesis gives 7,895 um2 of cells, so
-(7,895 + 6,180) / 0.52 = 27,067 um2, and with a height of 1.4 times the width
-the core is 139.1 um wide and 194.4 um tall on the row and track grid, at 52.1%
-starting utilization. The scan flops that replace the plain flops after
-synthesis raise the utilization to 55.4% before placement (run place-i).
+gave a core of about 133 um by 186 um. The outline was then derived once from
+the synthesized area at the RTL freeze and is fixed in the flow settings, so a
+later synthesis changes the utilization and not the outline.
+
+At ``LANES`` = 32 synthesis of the frozen RTL gives 7,895 um2 of cells, so the
+core needs (7,895 + 6,180) / 0.52 = 27,067 um2. At a height of 1.4 times the
+width this is 139.04 um wide, which rounds to 139.05 um (2,575 sites of
+0.054 um). The height of 1.4 x 139.05 = 194.67 um rounds to 194.4 um in steps
+of eight rows (2.16 um). A margin of one such step on each side gives the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - core
+     - 139.05 x 194.4 um (height to width 1.398)
+   * - margin
+     - 2.16 um on each side
+   * - die
+     - 143.37 x 198.72 um, 28,490.5 um2
+   * - starting utilization
+     - 52.07% (synthesized cells and macros, run place-i)
+
+The floorplan stops when a size is off the site or row grid. The scan flops that
+replace the plain flops after synthesis raise the utilization to 55.4% before
+placement (run place-i).
 
 Data flows from west to east. The 1,024 pixel pins take the lower part of the
 west edge on M4 and M6, in lane order, so that each sub-block row of the

@@ -93,11 +93,12 @@ proc is_physical {master} {
 }
 
 # flow settings
+# The outline is fixed in the settings, and its height to width is held to the target here and in the
+# floorplan below.
 set misses {}
-foreach {name target} [list CORE_UTILIZATION [expr {$target_utilization / 100}] CORE_ASPECT $target_aspect] {
-  if {abs($::env($name) - $target) > 1e-6} {
-    lappend misses "$name is $::env($name), target $target"
-  }
+set outline_aspect [expr {double($::env(CORE_HEIGHT)) / $::env(CORE_WIDTH)}]
+if {abs($outline_aspect / $target_aspect - 1.0) > 0.02} {
+  lappend misses [format "CORE_HEIGHT / CORE_WIDTH is %.3f, target %.1f +/- 2%%" $outline_aspect $target_aspect]
 }
 if {$::env(SCAN_MAX_LENGTH) > $max_chain_flops} {
   lappend misses "SCAN_MAX_LENGTH is $::env(SCAN_MAX_LENGTH), more than $max_chain_flops"
@@ -105,12 +106,13 @@ if {$::env(SCAN_MAX_LENGTH) > $max_chain_flops} {
 if {$::env(MACRO_HALO) <= 0} {
   lappend misses "MACRO_HALO is $::env(MACRO_HALO), so the macros have no keep-out"
 }
-result settings $misses "CORE_UTILIZATION $::env(CORE_UTILIZATION), CORE_ASPECT $::env(CORE_ASPECT),\
-  SCAN_MAX_LENGTH $::env(SCAN_MAX_LENGTH), MACRO_HALO $::env(MACRO_HALO) um"
+result settings $misses [format "core %s x %s um (height to width %.3f), SCAN_MAX_LENGTH %s, MACRO_HALO %s um" \
+  $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $outline_aspect $::env(SCAN_MAX_LENGTH) $::env(MACRO_HALO)]
 
 # utilization
-# The starting utilization counts the synthesized cells, so a scan flop counts at the area of the flop
-# that the floorplan swapped out for it. The figure with the scan flops is printed alongside.
+# The starting utilization counts the synthesized cells against the fixed outline, so a scan flop counts
+# at the area of the flop that the floorplan swapped out for it. The figure with the scan flops is
+# printed alongside.
 set block [load $floorplan_path]
 set db [[$block getChip] getDb]
 set core [$block getCoreArea]
@@ -140,6 +142,11 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
+set micron [$block getDbUnitsPerMicron]
+if {[$core dx] != round($::env(CORE_WIDTH) * $micron) || [$core dy] != round($::env(CORE_HEIGHT) * $micron)} {
+  lappend misses [format "the floorplan's core is %.3f x %.3f um, not the fixed outline of %s x %s um" \
+    [microns $block [$core dx]] [microns $block [$core dy]] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+}
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set scan_utilization [expr {100.0 * ($swapped_area + $macro_area) / $core_area}]
@@ -148,8 +155,8 @@ if {$macro_area == 0 || $cell_area == 0} {
 } elseif {abs($utilization - $target_utilization) > 1.0} {
   lappend misses [format "%.2f%% of the core, target %.0f%% +/- 1" $utilization $target_utilization]
 }
-set square_microns [expr {pow([$block getDbUnitsPerMicron], 2)}]
-result utilization $misses [format "%.2f%% of a %.3f x %.3f um core (cells %.0f um2, macros %.0f um2), %.2f%% with the scan flops" \
+set square_microns [expr {pow($micron, 2)}]
+result utilization $misses [format "%.2f%% of the fixed %.3f x %.3f um core (cells %.0f um2, macros %.0f um2), %.2f%% with the scan flops" \
   $utilization [microns $block [$core dx]] [microns $block [$core dy]] \
   [expr {$cell_area / $square_microns}] [expr {$macro_area / $square_microns}] $scan_utilization]
 

@@ -41,6 +41,14 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets {*}$tree_options
 
+# stray clock sinks onto their nearest leaf
+foreach move [stray_clock_sinks] {
+  lassign $move iterm branch leaf distance
+  $iterm disconnect
+  $iterm connect $leaf
+  utl::info FLW 202 "cts: [[$iterm getInst] getName] from [$branch getName] to [$leaf getName], [um $distance] um away"
+}
+
 # macro clock pins onto the nearest leaf of the register tree
 # A leaf is a tree buffer whose net reaches flops directly and whose path from the root passes no
 # clock gate, since the memories run on the free clock.

@@ -7,7 +7,7 @@ read_verilog [file join $build_dir synth $design.v]
 link_design $design
 read_constraints
 
-# outline
+# synthesized area
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -21,18 +21,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# outline on the site and row grid
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_row [$lib findSite $site]
   }
 }
-set site_width [um [$site_row getWidth]]
-set row_height [um [$site_row getHeight]]
-set step [expr {$::env(CORE_GRID) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$step * round($::env(CORE_ASPECT) * $core_width / $step)}]
-set margin [expr {$::env(CORE_MARGIN_ROWS) * $step}]
+set site_width [$site_row getWidth]
+set step [expr {$::env(CORE_GRID) * [$site_row getHeight]}]
+set core_width [dbu $::env(CORE_WIDTH)]
+set core_height [dbu $::env(CORE_HEIGHT)]
+set margin [dbu $::env(CORE_MARGIN)]
+foreach {name value grid} [list CORE_WIDTH $core_width $site_width CORE_HEIGHT $core_height $step \
+    CORE_MARGIN $margin $step] {
+  if {$value % $grid != 0} {
+    error "floorplan: $name of $::env($name) um is off its grid of [um $grid] um"
+  }
+}
+set core_width [um $core_width]
+set core_height [um $core_height]
+set margin [um $margin]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

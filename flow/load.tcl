@@ -81,6 +81,74 @@ proc route_overflow {log} {
   return $overflow
 }
 
+# ports whose net reaches a cell other than a buffer
+# The clock ports feed their trees directly and are left out.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk cfg_clk}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# stray clock sinks
+# The tree builder can leave a register on a branch net that feeds leaf buffers, far from the branch's
+# driver, where its clock slew is that of the whole branch. Each such register is returned with the
+# nearest leaf on the same branch when that leaf is nearer than the branch's driver.
+proc stray_clock_sinks {} {
+  set moves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set leaves {}
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$leaves eq {} || $driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        lappend moves [list $iterm $net [[$best getFirstOutput] getNet] $best_distance]
+      }
+    }
+  }
+  return $moves
+}
+
 # slack at each loaded corner, cell counts and area
 proc stage_summary {stage} {
   set block [ord::get_db_block]
@@ -124,6 +192,8 @@ proc stage_summary {stage} {
   lappend lines [list utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]]
   lappend lines [list max_slew_violations [sta::max_slew_violation_count]]
   lappend lines [list max_cap_violations [sta::max_capacitance_violation_count]]
+  lappend lines [list ports_without_buffer [llength [unbuffered_ports]]]
+  lappend lines [list stray_clock_sinks [llength [stray_clock_sinks]]]
 
   set channel [open [file join $::report_dir ${stage}_summary.txt] w]
   foreach line $lines {

@@ -27,6 +27,28 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 stitch_scan_chains $::env(SCAN_CHAINS) $::env(RING_CLOCK) $::env(SCAN_MAX_LENGTH) \
   [file join $report_dir scan_chains.txt]
 
+# port buffers of the scan chains
+# The chains are stitched after buffer_ports, so their own ports meet flops directly. Each port that
+# reaches a cell other than a buffer gets one beside its pin, which make place legalizes. An output's
+# buffer takes the port alone, so that the flop's other loads keep their direct connection.
+set core [$block getCoreArea]
+foreach bterm [unbuffered_ports] {
+  set name [$bterm getName]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin] + [dbu 1]), [$core xMax] - [dbu 1])}]
+  set y [expr {min(max($pin_y, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 1])}]
+  set options [list -buffer_cell $driver_cell -location [list [um $x] [um $y]] -buffer_name port_[regsub -all {[][]} $name _]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -load_pins [sta::find_pin $name] {*}$options
+  } else {
+    insert_buffer -net [get_nets [string map {[ \[ ] \]} [[$bterm getNet] getName]]] {*}$options
+  }
+  utl::info FLW 103 "place_global: buffer at port $name"
+}
+if {[llength [unbuffered_ports]] > 0} {
+  error "place_global: [llength [unbuffered_ports]] ports still reach a cell other than a buffer"
+}
+
 # Port buffers and the placer's timing repairs are new cells without supply connections.
 global_connect
 estimate_parasitics -placement

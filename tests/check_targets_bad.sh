@@ -84,15 +84,41 @@ foreach obstruction [$block getObstructions] {
 odb::dbObstruction_destroy [lindex $opened 1]
 
 # chains run together
+# Every scan port has a buffer, so the join starts ahead of the buffer at scan_out and ends behind the
+# buffer at scan_in.
+proc ahead_of_buffers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [ahead_of_buffers [[$inst getFirstInput] getNet]]
+    }
+  }
+  return $net
+}
+
+proc scan_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend pins $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[scan_inputs [[$inst getFirstOutput] getNet]]
+    }
+  }
+  return $pins
+}
+
 proc join_chains {block first second} {
   set out [$block findBTerm scan_out\[$first\]]
-  set tail [$out getNet]
+  set tail [ahead_of_buffers [$out getNet]]
   $out disconnect
-  foreach iterm [[[$block findBTerm scan_in\[$second\]] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      $iterm disconnect
-      $iterm connect $tail
-    }
+  foreach iterm [scan_inputs [[$block findBTerm scan_in\[$second\]] getNet]] {
+    $iterm disconnect
+    $iterm connect $tail
   }
 }
 join_chains $block 0 1
@@ -109,14 +135,15 @@ FLOORPLAN_DB=$floorplan PLACED_DB=$placed BAD_FLOORPLAN_DB=$work/floorplan.odb B
 }
 
 make --no-print-directory -s check-targets FLOORPLAN_DB=$work/floorplan.odb PLACED_DB=$work/placed.odb \
-  CORE_ASPECT=1.3 SCAN_MAX_LENGTH=700 > "$work/check.log" 2>&1
+  CORE_HEIGHT=180.0 SCAN_MAX_LENGTH=700 > "$work/check.log" 2>&1
 status=$?
 cat "$work/check.log"
 
 missing=0
 for expected in \
-  "FAIL settings: CORE_ASPECT is 1.3, target 1.4" \
+  "FAIL settings: CORE_HEIGHT / CORE_WIDTH is 1.294, target 1.4" \
   "FAIL settings: SCAN_MAX_LENGTH is 700, more than 600" \
+  "FAIL utilization: the floorplan's core is 139.050 x 139.050 um, not the fixed outline of 139.05 x 180.0 um" \
   "FAIL utilization: 72" \
   "FAIL aspect: core height to width 1.000" \
   "FAIL pins: src_valid lies on east" \
