@@ -1188,6 +1188,35 @@ def case_neighbor():
         case.append(row)
     # r11: a repeated CTU row
     case.frame(12, 4, 3, 1, painter_static(case), ctu_rows=[0, 1, 1, 2])
+
+    # r11: row errors on the shortest CTU rows, back to back
+    case.use_tag('warmup')
+    case.config(6, 4, 9, 500)
+    case.config(10, 4, 9, 500)
+    case.config(9, 36, 5, 500)
+    for session in (6, 10, 9):
+        rows = case.frame_rows(session, 0, 0, 1, painter_static(case))
+        rows[0].after.append(lambda session=session: (
+            complete(case, session, 0, 1, 0, ctus_of(case, session) - 1), send_list(case, session, 1, [])))
+        for row in rows:
+            case.append(row)
+    case.use_tag('r11')
+    case.frame(9, 1, 1, 2, painter_static(case))
+    frame_one = {session: case.frame_rows(session, 1, 1, 2, painter_static(case)) for session in (6, 10)}
+    case.append(frame_one[6][0])
+    case.append(frame_one[10][0])
+
+    # Row 2 of sessions 6 and 10 flushes the pending block row 3 and holds 48 beats, the fewest that
+    # any geometry gives, so the next row starts as early as it can. Session 9 has ended its frame,
+    # and its row 1 is a row error while row 0 is expected, with no pending row to flush.
+    case.append(frame_one[6][2])
+    case.append(frame_one[10][2])
+    case.append(case.frame_rows(9, 1, 1, 2, painter_static(case), ctu_rows=[1])[0])
+
+    # a row error after the frame's last row leaves its own last block row pending
+    frame_one[6][1].after.append(lambda: send_list(case, 6, 2, []))
+    case.append(frame_one[6][1])
+    case.frame(6, 2, 2, 3, painter_static(case))
     final_reads(case)
     return case
 
