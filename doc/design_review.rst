@@ -109,7 +109,8 @@ after the RTL had started; each of them held for the plan and changed it.
      - Each session expects its next CTU row. A row out of order, or an early
        row 0, counts its missing neighbors as coded and sets a sticky bit.
      - bench run ``neighbor``, case ``r11`` (a skipped CTU row, a frame cut
-       short, a repeated row); runs ``random_gaps`` and ``random_dense``
+       short, a repeated row, row errors on the shortest CTU rows back to
+       back, and a row error after a frame's last row); runs ``random_gaps`` and ``random_dense``
    * - R12
      - A 0.16 um M7 strap with its spacing covers a reserved M7 track.
      - moderate
