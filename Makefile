@@ -214,3 +214,5 @@ ci-flow: $(BUILD)/reports/check_place_global.done $(BUILD)/reports/check_release
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/final.*
+
+include flow/handoff.mk

@@ -46,6 +46,124 @@ Completion events must carry the number of the frame whose coding completed.
 The block drops completions of frames that started before the session's latest
 loss report or geometry change.
 
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the routed block in ``build/smg/handoff``
+from the final database and its stream, and ``make check-handoff`` builds them
+and runs their checks. ``make signoff`` builds and checks them after the flow.
+The figures below are those of run eco-h.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``smg.gds``
+     - the routed block, a copy of the stream that sign-off reads
+   * - ``smg.lef``
+     - the abstract, with the signal pins on their edges and layers as placed,
+       ``VDD`` and ``VSS`` on the M9 straps of the grid, and an obstruction
+       over the whole block on every layer that it uses except M7
+   * - ``smg.v``
+     - the netlist without fill, decap and tap cells and without supply pins,
+       for simulation and timing
+   * - ``smg_physical.v``
+     - the netlist with every cell and its supply pins, for LVS
+   * - ``smg.spef``
+     - the parasitics, extracted with the kit's rules
+   * - ``smg_slow.spef``, ``smg_fast.spef``, ``smg_typical.spef``
+     - links to ``smg.spef``, since the kit's rules hold one process corner
+   * - ``smg_slow.lib``, ``smg_fast.lib``, ``smg_typical.lib``
+     - the timing models of the functional mode
+   * - ``smg_func.sdc``, ``smg_shift.sdc``
+     - the block's constraints by mode, each exception with its reason
+
+On M7 the obstruction is a set of strips between the reserved tracks. Each
+strip ends a wire width and a spacing from the wire of a reserved track, so a
+chip wire on any of the 743 reserved tracks keeps its spacing to the block, and
+every M7 shape of the block lies inside a strip. The supply pins are the
+block's M9 straps, 13 for each rail.
+
+The constraint files carry the sign-off constraints of each mode with one
+file's text in place of every file that it reads. They set no driving cell,
+since the chip's own cells drive the ports. The port budgets count from the
+register of each clock whose arrival is nearest the mean clock arrival of the
+block's registers at the slow corner, and each file names that register.
+
+Timing models
+-------------
+
+Each model is written in an OpenROAD session that loads only the libraries of
+its corner, the block's parasitics and ``smg_func.sdc``. With several corners
+loaded, every model would get the slow corner's clock-to-output delays, which
+hide hold misses at the chip. ``smg_func.sdc`` sets no driving cell, because
+``write_timing_model`` counts the clock port's driving cell into every arc. The
+models carry setup and hold arcs at the inputs, clock-to-output arcs at the
+outputs and the clock tree latency of ``clk`` and ``cfg_clk``. They describe the
+functional mode, with ``scan_en`` and ``test_mode`` low. Scan shift at the chip
+is timed flat with ``smg_shift.sdc``. ``rst_n`` and ``cfg_rst_n`` get setup arcs
+from their ``set_max_delay`` bounds, which the integration constraints keep.
+
+The chip must time the models with propagated clocks. With an ideal clock,
+OpenSTA takes the latency at the block's clock pin for that of the block's
+registers and subtracts the model's clock tree latency from every check.
+
+The models were compared, port by port, with flat timing of the same database
+in the functional mode, at each corner. The model is the only cell of a netlist
+with the block's ports, timed with the block's sign-off constraints, and its
+slack is moved from the clock pin to the register that the budgets count from,
+at its late arrival in setup checks and its early arrival in hold checks. A
+positive difference means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ports
+     - slow (ps)
+     - fast (ps)
+     - typical (ps)
+     - tolerance (ps)
+   * - setup at the inputs
+     - 1,129
+     - +8.5 to +27.6
+     - +7.0 to +22.6
+     - +7.9 to +24.6
+     - -5 to +35
+   * - hold at the inputs
+     - 1,129
+     - +7.8 to +28.1
+     - -0.2 to +11.1
+     - +1.2 to +16.9
+     - -5 to +35
+   * - latest clock to output
+     - 183
+     - -11.9 to -3.3
+     - -12.0 to -7.5
+     - -13.6 to -7.2
+     - -20 to +5
+   * - earliest clock to output
+     - 183
+     - +19.8 to +112.8
+     - +16.4 to +64.2
+     - +18.9 to +81.2
+     - -5 to +120
+
+The check of the views fails on any port outside its tolerance. The model is
+optimistic at the inputs because ``write_timing_model`` times the block without
+the 5% derates of the constraints, so it misses about a twentieth of the clock
+latency and of the input path. The largest differences are at ``map_ready``,
+whose path to the load enable of the map register is the longest input path.
+The model has one arc for each output, from its latest register, so its earliest
+output change is late. The difference is largest at ``src_ready``,
+``map_valid``, ``evt_ready`` and ``ref_ready``, where the AND with the retimed
+reset joins two registers (at the fast corner 64 ps at ``src_ready`` and at most
+24 ps at the outputs that leave a register directly). Where the chip's hold
+slack at a block output, or its setup or hold slack at a block input, is less
+than the figure of the table for its corner, that port must be timed flat with
+the block's netlist and parasitics.
+
 Power and routing
 -----------------
 

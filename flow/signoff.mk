@@ -42,11 +42,11 @@ fails() { \
 }
 endef
 
-SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad release_bad
+SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad release_bad abstract abstract_bad model model_bad
 
 # The sign-off command runs beside the project's own checks. Every step runs to its end even after a
 # failure, and the count decides.
-signoff: finish
+signoff: finish handoff
 	@rm -rf $(SIGNOFF_CHECKS_DIR) && mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@$(signoff_step); \
 	start=$$(date +%s); \
@@ -58,6 +58,10 @@ signoff: finish
 	step targets $(FINAL_CHECK); \
 	step targets_bad sh tests/check_final_bad.sh $(FLOORPLAN_DB) $(FINAL_DB) $(FINAL_NETLIST) $(SIGNOFF_CHECKS_DIR)/final_bad; \
 	step release_bad sh tests/check_release_bad.sh $(SIGNOFF_CHECKS_DIR)/release_bad; \
+	step abstract $(call handoff_abstract_check,$(SIGNOFF_CHECKS_DIR)/abstract); \
+	step abstract_bad $(call handoff_abstract_bad,$(SIGNOFF_CHECKS_DIR)/abstract_bad); \
+	step model $(call handoff_model_check,$(SIGNOFF_CHECKS_DIR)/model); \
+	step model_bad $(call handoff_model_bad,$(SIGNOFF_CHECKS_DIR)/model_bad); \
 	wait; \
 	echo; echo "signoff: last lines of the command's output, all of it in $(SIGNOFF_CHECKS_DIR)/signoff.log"; \
 	tail -40 $(SIGNOFF_CHECKS_DIR)/signoff.log 2>/dev/null || echo "signoff: the command left no output"; \

@@ -1,0 +1,52 @@
+# hand-off views
+# The views are made from the routed database and its stream. In a whole build both come from the finish
+# stage. HANDOFF_FROM may name another folder that holds final.odb and final.gds, for example the real
+# path of this build folder, and make then takes them as they are, without their stages.
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_DB := $(HANDOFF_FROM)/final.odb
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+HANDOFF_CHECKS_DIR ?= $(BUILD)/handoff_checks
+
+HANDOFF_VIEWS := $(HANDOFF)/smg.gds $(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOFF)/smg_physical.v $(HANDOFF)/smg.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).spef $(HANDOFF)/smg_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/smg_$(mode).sdc)
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/smg.gds: $(HANDOFF_FROM)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract, netlists and parasitics
+$(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOFF)/smg_physical.v $(HANDOFF)/smg.spef &: $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff.tcl
+	$(call run_stage,handoff,env HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff.tcl)
+
+# The kit's extraction rules hold one process corner, so every corner's parasitics are the one extraction.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).spef): $(HANDOFF)/smg.spef
+	ln -sf smg.spef $@
+
+# integration SDC by mode
+$(HANDOFF)/smg_%.sdc: constraints/%.sdc constraints/clocks.sdc $(HANDOFF)/smg.spef $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl
+	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff_sdc.tcl)
+
+# timing models, one corner a session
+$(HANDOFF)/smg_%.lib: $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl
+	$(call run_stage,timing_model_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/timing_model.tcl)
+
+# checks of the views, each given its work folder
+handoff_model_check = sh tests/handoff/model.sh $(HANDOFF_DB) $(HANDOFF) $(1)
+handoff_model_bad = sh tests/handoff/model_bad.sh $(HANDOFF_DB) $(HANDOFF) $(1)
+handoff_abstract_check = env WORK=$(1) HANDOFF_DB=$(HANDOFF_DB) LEF=$(HANDOFF)/smg.lef NETLIST=$(HANDOFF)/smg.v \
+  $(OPENROAD) tests/handoff/check_abstract.tcl
+handoff_abstract_bad = sh tests/handoff/check_abstract_bad.sh $(HANDOFF_DB) $(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(1)
+
+check-handoff: handoff
+	@mkdir -p $(HANDOFF_CHECKS_DIR)
+	$(call handoff_abstract_check,$(HANDOFF_CHECKS_DIR)/abstract) | grep '^abstract'
+	$(call handoff_abstract_bad,$(HANDOFF_CHECKS_DIR)/abstract_bad)
+	$(call handoff_model_check,$(HANDOFF_CHECKS_DIR)/model)
+	$(call handoff_model_bad,$(HANDOFF_CHECKS_DIR)/model_bad)

@@ -1,0 +1,174 @@
+source flow/setup.tcl
+
+set corner $::env(CORNER)
+set work $::env(WORK)
+
+# tolerances, least and most difference in ps
+# The model is timed without the SDC's derates, so it is optimistic at the inputs by about a twentieth of
+# the clock latency and the input path. It has one arc an output, from the latest register, so its
+# earliest output change is late where two registers meet at an output (the ready outputs and map_valid).
+set tolerances {
+  setup {-5 35}
+  hold {-5 35}
+  clock_to_output_max {-20 5}
+  clock_to_output_min {-5 120}
+}
+
+# flat figures
+set references {}
+set flat {}
+set channel [open $::env(FLAT_TABLE)]
+while {[gets $channel line] >= 0} {
+  switch -- [lindex $line 0] {
+    reference { dict set references [lindex $line 1] [lrange $line 2 3] }
+    port { dict set flat [lindex $line 1] [lrange $line 2 5] }
+    default { error "model: unparsed line in $::env(FLAT_TABLE): $line" }
+  }
+}
+close $channel
+foreach clock {clk cfg_clk} {
+  if {![dict exists $references $clock]} {
+    error "model: the flat table gives no reference register for $clock"
+  }
+}
+
+# wrapper
+# The model is the only cell of a netlist whose ports are those of the block's netlist.
+set channel [open $::env(NETLIST)]
+set header {}
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*wire\s} $line]} {
+    break
+  }
+  lappend header $line
+}
+close $channel
+set ports {}
+foreach line $header {
+  if {[regexp {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+);} $line -> direction range name]} {
+    lappend ports $name
+  }
+}
+if {![regsub {^module smg } [join $header \n] "module smg_wrapper " header] || [llength $ports] == 0} {
+  error "model: no port list of module smg in $::env(NETLIST)"
+}
+set channel [open [file join $work wrapper.v] w]
+puts $channel $header
+puts $channel " smg u_smg ([join [lmap port $ports {string cat . $port ( $port )}] {, }]);"
+puts $channel endmodule
+close $channel
+
+foreach lib [concat $cell_libs($corner) $macro_libs] {
+  read_liberty $lib
+}
+read_liberty $::env(LIB)
+read_verilog [file join $work wrapper.v]
+link_design smg_wrapper
+
+# In this netlist the model's clock pins are the only registers, so the same SDC counts the budgets
+# from the arrival at those pins.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+sta::worst_slack_cmd max
+foreach clock {clk cfg_clk} {
+  set vertex [lindex [[get_pins u_smg/$clock] vertices] 0]
+  set pin_early($clock) [sta::time_sta_ui [lindex [::clock_arrival::edges $vertex rise min] 1]]
+  set pin_late($clock) [sta::time_sta_ui [lindex [::clock_arrival::edges $vertex rise max] 1]]
+  lassign [dict get $references $clock] early($clock) late($clock)
+  puts [format "model: %s counts from %.1f to %.1f ps flat and %.1f to %.1f ps at the model's pin" \
+    $clock $early($clock) $late($clock) $pin_early($clock) $pin_late($clock)]
+}
+
+# per port
+# Each model slack is moved from the model's clock pin to the flat reference register. A budget counts
+# from the reference's late arrival in a setup check and from its early one in a hold check, at inputs
+# and outputs alike. A positive difference is the model's optimism.
+set rows {}
+set misses {}
+set skipped {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk cfg_clk}} {
+    continue
+  }
+  if {![dict exists $flat $name]} {
+    lappend misses "$name has no flat figure"
+    continue
+  }
+  lassign [dict get $flat $name] direction state flat_setup flat_hold
+  if {$state ne "timed"} {
+    lappend untimed($state) $name
+    continue
+  }
+  set from [expr {$direction eq "input" ? "-from" : "-to"}]
+  foreach side {max min} check {setup hold} flat_slack [list $flat_setup $flat_hold] {
+    set path [find_timing_paths $from $port -path_delay $side]
+    if {$path eq "" && $flat_slack eq "INF"} {
+      continue
+    }
+    if {$path eq "" || $flat_slack eq "INF"} {
+      set model_text [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      lappend misses "$name $check: flat slack $flat_slack, model slack $model_text"
+      continue
+    }
+    set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+    # The resets are bounded by set_max_delay, which counts from no clock.
+    if {$clock in {"" NULL}} {
+      lappend skipped "$name $check"
+      continue
+    }
+    set clock [get_full_name $clock]
+    if {$check eq "setup"} {
+      set shift [expr {$late($clock) - $pin_late($clock)}]
+    } else {
+      set shift [expr {$early($clock) - $pin_early($clock)}]
+    }
+    set sign [expr {($direction eq "input") == ($check eq "setup") ? -1 : 1}]
+    set model_slack [expr {[get_property $path slack] + $sign * $shift}]
+    set difference [expr {$model_slack - $flat_slack}]
+    set kind [expr {$direction eq "input" ? "$check" : ($check eq "setup" ? "clock_to_output_max" : "clock_to_output_min")}]
+    lappend rows [list $name $clock $kind $flat_slack $model_slack $difference]
+    lassign [dict get $tolerances $kind] least most
+    if {$difference < $least || $difference > $most} {
+      lappend misses [format "%s %s: flat slack %.1f ps, model %.1f ps, %+.1f ps" $name $kind $flat_slack $model_slack $difference]
+    }
+  }
+}
+
+set channel [open [file join $work model_$corner.txt] w]
+puts $channel [format "%-24s %-8s %-20s %10s %10s %10s" port clock check flat_ps model_ps difference]
+foreach row $rows {
+  puts $channel [format "%-24s %-8s %-20s %10.1f %10.1f %+10.1f" {*}$row]
+}
+close $channel
+
+# worst difference of each kind
+puts [format "model: %-8s %-20s %6s %10s %10s %12s  %s" corner check ports most_ps least_ps tolerance_ps "worst port"]
+foreach kind {setup hold clock_to_output_max clock_to_output_min} {
+  set picked [lsearch -all -inline -index 2 $rows $kind]
+  if {[llength $picked] == 0} {
+    lappend misses "no port has a $kind figure"
+    continue
+  }
+  set sorted [lsort -real -index 5 $picked]
+  set worst [expr {abs([lindex $sorted 0 5]) > abs([lindex $sorted end 5]) ? [lindex $sorted 0] : [lindex $sorted end]}]
+  puts [format "model: %-8s %-20s %6d %+10.1f %+10.1f %12s  %s" $corner $kind [llength $picked] \
+    [lindex $sorted end 5] [lindex $sorted 0 5] [join [dict get $tolerances $kind] ..] [lindex $worst 0]]
+}
+foreach state {constant unconnected} {
+  if {[info exists untimed($state)]} {
+    puts "model: not compared, $state in flat timing: [join $untimed($state) {, }]"
+  }
+}
+if {[llength $skipped]} {
+  puts "model: not compared, bounded by set_max_delay only: [join $skipped {, }]"
+}
+
+foreach miss [lrange $misses 0 19] {
+  puts "model: $miss"
+}
+if {[llength $misses]} {
+  puts "model FAIL $corner: [llength $misses] port checks outside their tolerance or unmatched, table in [file join $work model_$corner.txt]"
+  exit 1
+}
+puts "model PASS $corner: [llength $rows] port checks within their tolerance of flat timing"
