@@ -35,7 +35,7 @@ puts $channel $text
 close $channel
 
 # reference registers
-# The budgets count from the mean clock arrival at the block's registers. Sign-off's helper finds, in
+# The budgets count from the mean clock arrival at the block's registers. Sign-off's budget procedures find, in
 # each session, the register nearest that mean. It is found here once, at the slow corner, and named.
 read_libraries slow
 read_db $::env(HANDOFF_DB)
@@ -50,7 +50,7 @@ foreach key [array names ::clock_arrival::chosen] {
 
 set found [regsub -all -line {^source /opt/signoff/sdc\.tcl$\n} $text {} text]
 if {$found != 1} {
-  error "handoff_sdc: $mode sources the budget helper $found times, expected once"
+  error "handoff_sdc: $mode sources the budget procedures $found times, expected once"
 }
 foreach clock [lsort [dict keys $references]] {
   set pin [dict get $references $clock]
