@@ -2,39 +2,406 @@ Integration notes
 =================
 
 Dunagiri-SMG is one flat hard block, ``smg``, placed once in the encoder chip
-between the pixel fetch and the eight encoder engines. This page lists what the
-chip must provide and what it can rely on. The ports and their behaviour are in
-the interface description.
+between the pixel fetch and the eight encoder engines. This page gives what the
+chip must provide to place and time the block without the block's own flow, and
+what it can rely on. The ports and their behaviour are in the interface
+description. Every figure names the run that gave it, and run k is the build of
+the current flow.
 
-Clocks and resets
+Outline and pins
+----------------
+
+The block is a rectangle of 143.37 x 198.72 um (28,490.5 um2), with its origin
+at the south-west corner. The core is 139.05 x 194.4 um, with a margin of
+2.16 um on each side, as derived in the specification's section Floorplan. The
+outline is fixed in the flow's settings, and a later synthesis changes only the
+utilization.
+
+Every signal pin lies on the die edge, on every second track of its layer, and
+reaches ten wire widths into the block (0.024 x 0.24 um on M4 and M5,
+0.032 x 0.32 um on M6). On the west and east edges the pins take M4 (one every
+0.096 um) and M6 (one every 0.128 um) in turn, in order of position. The table
+gives the port groups as placed in floorplan-k, with the pin centers along the
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layers
+     - position (um)
+     - order
+   * - ``src_data``, ``ref_data``
+     - 1,024
+     - west
+     - M4, M6
+     - y = 30.92 to 87.06
+     - northward by sample, sample (x, y) of the sub-block at place 8y + x,
+       with the eight source bits of a sample and then its eight reference
+       bits, bit 0 first
+   * - pixel stream sideband and handshakes
+     - 24
+     - west
+     - M4, M6
+     - y = 87.08 to 88.34
+     - northward ``ref_first``, ``ref_ready``, ``ref_valid``, ``src_ctu_row``,
+       ``src_dest_slot``, ``src_first``, ``src_frame``, ``src_ready``,
+       ``src_session``, ``src_slot``, ``src_valid``, each bus bit 0 first
+   * - map sideband and handshake
+     - 20
+     - east
+     - M4, M6
+     - y = 72.40 to 71.34
+     - southward ``map_frame``, ``map_kind``, ``map_last``, ``map_ready``,
+       ``map_row``, ``map_session``, ``map_valid``, each bus bit 0 first
+   * - ``map_data``
+     - 128
+     - east
+     - M4, M6
+     - y = 71.31 to 64.33
+     - southward from bit 0 to bit 127
+   * - event stream
+     - 66
+     - north
+     - M5
+     - x = 27.66 to 21.42
+     - westward ``evt_ready``, ``evt_valid``, then ``evt_data`` from bit 0 to
+       bit 63
+   * - configuration ring
+     - 20
+     - north
+     - M5
+     - x = 21.32 to 19.50
+     - westward ``cfg_clk``, ``cfg_din``, ``cfg_din_valid``, ``cfg_dout``,
+       ``cfg_dout_valid``, ``cfg_rst_n``, each bus bit 0 first
+   * - scan chains
+     - 48
+     - south
+     - M5
+     - x = 4.04 to 141.52
+     - eastward ``scan_in[i]`` and then ``scan_out[i]``, the pair of chain i
+       about 1 um east of the middle of the i-th of 24 equal sections of the
+       edge (5.97 um each)
+   * - clock, core reset and test controls
+     - 4
+     - south
+     - M5
+     - x = 74.70 to 74.99
+     - eastward ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, in the middle
+       of section 12, with chain 12's pair 1 um east of them
+
+The count of pins on each edge and layer is the same in the floorplan of run k
+and in the abstract of eco-h.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 599
+   * - west
+     - M6
+     - 449
+   * - east
+     - M4
+     - 85
+   * - east
+     - M6
+     - 63
+   * - north
+     - M5
+     - 86
+   * - south
+     - M5
+     - 52
+
+Signals route inside the block on M1 to M7, and M8 and M9 carry only its power
+grid. The abstract of eco-h obstructs the whole block on every layer that the
+block uses except M7. The chip's nets cross the block only on the reserved M7
+tracks.
+Every third M7 track is reserved, from the track at x = 0.016 um at a pitch of
+0.192 um (three M7 tracks of 0.064 um). Each reserved track runs the die's full
+height, north to south, since M7 is vertical. The die of floorplan-k holds 747
+of them. In the block's database each carries an M7 routing blockage one wire
+wide (0.032 um), and the grid's M7 wires are of minimum width on the free tracks
+between them.
+
+Power and routing
 -----------------
 
-``clk`` runs at 1.1 GHz and ``cfg_clk`` at 100 MHz, asynchronous to each other.
-Both resets are asynchronous inputs, each synchronized inside the block.
-``rst_n`` and ``cfg_rst_n`` may be asserted at any time and separately. After
-``rst_n`` rises, the core needs four ``clk`` edges and then 256 cycles to clear
-the validity store before its ready outputs rise. ``scan_en`` and ``test_mode``
-must be held low in functional operation.
+The block's supply pins are ``VDD`` and ``VSS``, each 13 vertical M9 straps of
+1.6 um that run the core's height (y = 2.15 to 196.57 um) at a pitch of 10.8 um.
+The ``VSS`` straps are centered at x = 4.16 + 10.8k um and the ``VDD`` straps
+2.64 um east of them, at x = 6.80 + 10.8k um, for k = 0 to 12 (floorplan-k).
+The abstract of eco-h has the same 13 shapes for each rail, all on M9. The
+grid's M8 straps carry no pins.
+
+The block's static drop is at most 3% of the supply on each rail, which the
+chip's own drop adds to. That figure assumes that the chip feeds each rail from
+bumps about 43 um apart across the block and 50 um up it, with the rails offset
+by half a pitch, and that each bump's pad covers 16 um of the M9 strap of its
+rail below it. The bump centers are those listed in the block's sign-off
+configuration.
+
+On the workload at 1.1 GHz the block draws 56.9 mW at the typical corner, of
+which 30.9 mW is in the ten macros (run ir-h2 on eco-h). The macro power is the
+kit views' own. Their clock pin alone gives about 3 mW a macro at 1.1 GHz
+(1.345 pJ an edge), which covers the 3 mW for each 256x64 and the 2 mW for each
+128x64 that the drop analysis assumes at full rate. Both runs below read the
+routed block eco-h, and their figures are estimates, because the fakeram views
+are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD drop
+     - VSS drop
+     - run
+   * - nine points 2 um apart along the strap under each 16 um pad
+     - 1.68%
+     - 2.18%
+     - ir-h2
+   * - one point at each bump center
+     - 2.47%
+     - 3.66%
+     - ir-h2-sparse
+
+A sparser bump array or smaller pads raise the drop. With one point at each
+bump, the VSS drop exceeds the block's limit in the south-west and north-west
+corners of the core, within 43 um of the west edge, because the first column
+of VSS bumps lies 47 um in from that edge. It is worst at (23 um, 194 um).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in ``func``
+     - period in ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - south, M5, x = 74.70 um
+     - 909 ps
+     - 10 ns
+     - 27 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - north, M5, x = 21.32 um
+     - 10 ns
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The two clocks are asynchronous to each other. The block crosses between them
+only through its own synchronizers and a held write, and bounds each crossing to
+one ``clk`` period inside the block. The chip need not relate their phases.
+
+Each clock has its own tree inside the block, from its pin. In cts-k at the slow
+corner, ``clk`` reached the block's registers and macros 313 to 474 ps after its
+pin, and ``cfg_clk`` reached its registers 192 to 236 ps after its pin. The
+chip must time the block with propagated clocks. Because the port budgets count
+from the mean arrival of each clock at the block's registers and not from the
+clock pin, the chip's clock tree must balance the block's clock pin against the
+neighboring registers with the block's own insertion delay counted in. Any
+difference between the clock at a neighboring register and the block's mean
+arrival is taken from that interface's outside budget. The timing models carry
+the insertion delay of both clocks (see `Timing models`_).
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each is synchronized in its own
+domain, asserted at once and released on its own clock. The chip may assert and
+release them at any time and separately. Each clock must run while its reset is
+low, because every flop outside the two synchronizers resets synchronously. At
+power-up both resets must be asserted, since the core reset also brings the
+ring's write handshake to a known level. ``scan_en`` and ``test_mode`` must be
+held low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - alone, it resets
+     - while it is low
+     - after it rises
+   * - ``rst_n``
+     - the pipeline, the map queue, the damage lists, the sessions and their
+       registers, and the validity store, which it clears
+     - every ready output and ``map_valid`` fall two ``clk`` edges after
+       ``rst_n`` falls, the ring keeps forwarding bytes, and writes to this
+       node are dropped
+     - the core leaves reset at the fourth ``clk`` edge, clears the validity
+       store in 256 cycles and then raises ``src_ready``, ``ref_ready`` and
+       ``evt_ready``
+   * - ``cfg_rst_n``
+     - the ring node and its write queue, whose writes are abandoned, while a
+       write already crossing to the core completes
+     - ``cfg_dout_valid`` is low and the nodes behind the block on the ring
+       receive no byte, while the core and its streams keep running
+     - the node takes bytes again from the third ``cfg_clk`` rising edge
+
+A start from ``rst_n`` thus takes about 260 ``clk`` cycles (236 ns) to the first
+pixel beat. A core reset returns the session registers to their reset values
+(width 240 blocks, height 135 blocks, threshold 0), and the ring master must
+write them again after every core reset. It writes them once ``ring_status`` bit
+1 (core in reset) reads 0, because a write that reaches the node while that bit
+is set is dropped and sets the sticky ``overrun`` bit. Writes that arrive later
+wait in the node's queue until the core takes them, which it starts 63 ``clk``
+cycles after it leaves reset.
+
+After a core reset each pixel stream discards beats up to its first first-of-row
+marker, and no session has a frame in progress. The senders should therefore
+start every session with CTU row 0 of a new frame. With the validity store
+empty, no block is skipped or coded at zero residual until completion events
+have set its valid bits again. The exact rules and cycle counts are in the
+interface description, sections Resets and Pixel streams.
+
+Port budgets
+------------
+
+An interface's outside budget is the time that the chip may take outside the
+block's pins, each way, against the mean arrival of the interface's clock at the
+block's registers. It holds the neighbor's clock-to-output or setup time, the
+wire and any skew between the neighbor's register and that mean arrival. The
+budgets are the specification's, and the inside figures are derived in its
+section Budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside, each way
+     - inside the block
+   * - source pixels
+     - ``src_*``
+     - ``clk``
+     - 364 ps
+     - 518 ps
+   * - reference pixels
+     - ``ref_*``
+     - ``clk``
+     - 409 ps
+     - 473 ps
+   * - events
+     - ``evt_*``
+     - ``clk``
+     - 364 ps
+     - 518 ps
+   * - map
+     - ``map_*``
+     - ``clk``
+     - 455 ps
+     - 427 ps
+   * - configuration ring
+     - ``cfg_din``, ``cfg_din_valid``, ``cfg_dout``, ``cfg_dout_valid``
+     - ``cfg_clk``
+     - 5 ns
+     - 4.7 ns
+   * - core scan chains in ``func``
+     - ``scan_in[23:1]``, ``scan_out[23:1]``
+     - ``clk``
+     - 454.5 ps, half the period
+     -
+   * - ring scan chain in ``func``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``cfg_clk``
+     - 5 ns, half the period
+     -
+   * - every port in ``shift``
+     - all but the clocks, resets and test controls
+     - ``clk`` or ``cfg_clk`` at 10 ns
+     - 5 ns, half the period
+     -
+
+The inside figure is the period less the outside budget and the setup
+uncertainty, from which the 5% derate and the register's setup are taken.
+``smg_func.sdc`` and ``smg_shift.sdc`` set each budget as a maximum delay from
+the register whose clock arrival is nearest the mean arrival at the slow corner,
+and each file names that register. With minimum delays of 0 the block meets hold
+for an input that changes at the mean clock arrival, and its outputs change
+only after it.
+
+Every input is captured in a flop next to its pin and every output leaves from a
+flop next to its pin, with two exceptions. ``map_ready`` drives the load enable
+of the map output register through a buffer tree, and the ready outputs and
+``map_valid`` each pass one AND cell with the retimed core reset. ``rst_n`` and
+``cfg_rst_n`` have no budget. Each is bounded to one period of its clock (909 ps
+and 10 ns) from its pin to its synchronizer, with clock latency ignored and no
+hold check. ``scan_en`` and ``test_mode`` are static, at 0 in ``func`` and at 1
+in ``shift``. Sign-off drives every input from a ``BUFx2_ASAP7_75t_L`` and loads
+every port with 4 fF. The hand-off constraints set no driving cell, and the
+chip's own drivers and loads apply. The block's delays at its ports are in the
+timing models (see `Timing models`_), which the chip times against its own
+paths.
 
 Streams
 -------
 
-The pixel streams enter on the lower west edge, the map leaves on the east
-edge, and the event stream and the ring use the north edge. Every input is
-captured in a flop next to its pin and every output leaves from a flop next to
-its pin, except ``map_ready``, which drives the load enable of the map output
-register, and the ready outputs and ``map_valid``, each of which passes one AND
-cell with the retimed core reset. The outside budgets are 364 ps for the source
-and event streams, 409 ps for the reference stream and 455 ps for the map, each
-way, against the mean clock arrival at the block's registers.
+Every stream uses valid/ready, and a sender must hold valid and its payload
+until the transfer. The pixel streams enter on the lower west edge, the map
+leaves on the east edge, and the event stream and the ring use the north edge.
 
-The reference sender must mark the first beat of each CTU row with
-``ref_first``, as the source sender does with ``src_first``. The block uses the
-two markers to realign the streams after its own core reset. Widths below 4
-blocks are taken as 4, so frames must be at least 64 pixels wide.
+Each 16x16 block is sent as twelve beats on each pixel stream, in the sub-block
+order of the interface description, and inside a CTU row the blocks follow block
+row by block row, left to right. The source sender marks the first beat of each
+CTU row with ``src_first``, and the reference sender marks the same beat with
+``ref_first``. Both markers are low on every other beat. The block uses them to
+realign the streams after its own core reset. The source sideband is sampled on
+the beat with ``src_first`` and applies to the whole CTU row. Sessions
+interleave only at CTU row boundaries, and both streams carry the same CTU rows
+in the same order.
+
+A session's CTU rows must arrive in order, row 0 starting a frame. A row out of
+order, or a row 0 before the frame's last CTU row, sets the session's sticky
+``row_error`` bit, and the missing neighbors count as coded. Each frame must be
+sent at the geometry that the block took from the session registers. Widths
+below 4 blocks are taken as 4, so frames must be at least 64 pixels wide. A
+frame whose ``src_dest_slot`` equals its ``src_slot`` has no valid block and is
+coded normally throughout.
+
+Rectangles and commits name the frame that they belong to. A frame uses its
+damage list only when the list is committed at least eight cycles before the
+frame's first beat has been accepted on both pixel streams. Each session holds
+two lists, those of the frame in progress and of the next frame. A list sent
+before the session's previous frame has started therefore marks its frame fully
+damaged. A frame without its own committed list, or whose list arrives too late
+or too early, is fully damaged, and none of its blocks is skipped. A ninth or
+later rectangle for a frame widens the eighth to the bounding box of both. A
+loss or completion event takes effect for the blocks whose first beats on both
+pixel streams are accepted after ``evt_ready`` has risen again after the event.
+
+The map sink may drop ``map_ready`` at any time, and backpressure on the map
+stops both pixel streams once the output queue cannot take the beats that the
+accepted blocks can produce. The decisions of the last block row of a CTU row
+leave only while the same session's next CTU row is classified, or at the end of
+the frame. The pixel source must therefore not hold back a session's next CTU
+row until the map of its previous one has arrived.
+
+The ring master sends each packet as three bytes on consecutive valid cycles
+and addresses this block as node 5 (top-level parameter ``NODE_ID``). The node
+forwards every byte through one register stage and adds one ``cfg_clk`` cycle
+to the ring's latency.
 
 Encoder engines
 ---------------
+
+Each decision is made against the frame's reference slot ``src_slot``. The
+engine codes a forced skip (10) as a skip with zero motion from that slot and a
+forced zero residual (01) without residual, and turns SAO off in every CTU whose
+SAO-off flag is set.
 
 A forced skip can border a block that the neighborhood stage demoted to normal
 coding. HEVC deblocking reaches three pixels into the skipped block across that
@@ -45,6 +412,62 @@ so this is always possible.
 Completion events must carry the number of the frame whose coding completed.
 The block drops completions of frames that started before the session's latest
 loss report or geometry change.
+
+Scan and test mode
+------------------
+
+Scan replaces every flop except the four of the two reset synchronizers by an
+``SDFH`` scan flop, in 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``.
+Chain 0 holds the ring domain on ``cfg_clk``, and chains 1 to 23 hold the core
+on ``clk``. The table gives the chains as stitched in place_global-k, 11,753
+scan flops in all, against the specification's limit of 600 flops a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - inverting
+   * - 0
+     - ``cfg_clk``
+     - 154
+     - no
+   * - 4, 7, 10, 14, 17, 20, 23
+     - ``clk``
+     - 505
+     - yes
+   * - the other 16
+     - ``clk``
+     - 504
+     - no
+
+The ``SDFH`` cells have only an inverted output. A chain of odd length therefore
+inverts, and its ``scan_out`` shows the complement of each bit that entered
+``scan_in``. The flow lists the chains in ``reports/scan_chains.txt`` of its
+build folder, and their flops in shift order, first behind ``scan_in``, in
+``reports/scan_chains.order``.
+
+The chains are stitched by location after global placement. The core flops are
+divided from west to east into 23 strips of equal count, one for each chain, and
+each chain climbs the western half of its strip and comes down the eastern half,
+so that both ends lie near its pins on the south edge. No chain ends on the
+first stage of a synchronizer. Every scan port has a buffer next to its pin, as
+every other port has, and route_global-k counts no port without one.
+
+In shift mode ``scan_en`` and ``test_mode`` are high and ``rst_n`` and
+``cfg_rst_n`` are held high. Every scan flop then takes its scan input, and
+``scan_en`` also holds every clock gate open. ``test_mode`` bypasses both reset
+synchronizers, and the resets then come straight from the pins. Both clocks
+shift at 100 MHz with 5 ns outside the block at every port, and a load of the
+longest chain takes 505 cycles (5.05 us).
+
+``tests/scan/run.sh`` traces every chain of the final netlist from ``scan_in``
+to ``scan_out`` against both reports, and simulates a shift through every chain,
+with the chains of each clock shifted while the other clock is held.
+``make signoff`` runs it on the final netlist, together with its bad-input test
+(``tests/scan/chain_ends_bad.sh``). The test shifts only. Capture, fault
+coverage and test patterns are outside the project.
 
 Hand-off views
 --------------
@@ -79,11 +502,13 @@ The figures below are those of run eco-h.
    * - ``smg_func.sdc``, ``smg_shift.sdc``
      - the block's constraints by mode, each exception with its reason
 
-On M7 the obstruction is a set of strips between the reserved tracks. Each
-strip ends a wire width and a spacing from the wire of a reserved track, so a
-chip wire on any of the 743 reserved tracks keeps its spacing to the block, and
-every M7 shape of the block lies inside a strip. The supply pins are the
-block's M9 straps, 13 for each rail.
+On M7 the obstruction is a set of strips between the reserved tracks. Each strip
+ends a wire width and a spacing from the wire of a reserved track, so a chip
+wire on any reserved track keeps its spacing to the block, and every M7 shape of
+the block lies inside a strip. The abstract of eco-h holds 743 reserved tracks,
+since its outline was derived from its own synthesis before the outline was
+fixed and is narrower than that of run k. The supply pins are the block's M9
+straps, 13 for each rail.
 
 The constraint files carry the sign-off constraints of each mode with one
 file's text in place of every file that it reads. They set no driving cell,
@@ -164,42 +589,32 @@ slack at a block output, or its setup or hold slack at a block input, is less
 than the figure of the table for its corner, that port must be timed flat with
 the block's netlist and parasitics.
 
-Power and routing
------------------
+Memory-release check
+--------------------
 
-The block's supply pins are on M9 and M8. Every third M7 track across the block
-is kept free for the chip's nets. The block's static drop is at most 3% of the
-supply on each rail, which the chip's own drop adds to. That figure assumes that
-the chip feeds each rail from bumps about 43 um apart across the block and 50 um
-up it, with the rails offset by half a pitch, and that each bump's pad covers
-16 um of the M9 strap of its rail below it. The bump centers are those listed in
-the block's sign-off configuration.
+The block is built under the memory release that withdraws
+``fakeram_256x128``. The setup script builds the macro list from the macros that
+the installed kit holds with both a LEF and a Liberty file, without
+``fakeram_256x128``. Synthesis therefore has no cell for it and stops on an
+instance of it. The release check, ``flow/check_release.tcl``, fails when the
+macro list is empty or names the withdrawn macro, and when any netlist, LEF or
+Liberty file given to it names ``fakeram_256x128`` outside a comment, cannot be
+read or holds no module, macro or cell.
 
-On the workload at 1.1 GHz the block draws 56.9 mW at the typical corner, of
-which 30.9 mW is in the ten macros (run ir-h2 on eco-h). The macro power is the
-kit views' own. Their clock pin alone gives about 3 mW a macro at 1.1 GHz
-(1.345 pJ an edge), which covers the 3 mW for each 256x64 and the 2 mW for each
-128x64 that the drop analysis assumes at full rate. Both runs below read the
-routed block eco-h, and their figures are estimates, because the fakeram views
-are typical-only.
+The flow runs the check on the synthesized netlist before the floorplan, and
+``make signoff`` runs it again on the final netlist as part of the target check.
+It is run alone on the synthesized netlist with ``make check-release``, or on
+any netlist, LEF or Liberty file, such as the hand-off views, with
+``tclsh flow/check_release.tcl FILE ...`` and ``FLOW_HOME`` set to the installed
+flow. The synthesized netlist of run k gave the following line.
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - feed
-     - VDD drop
-     - VSS drop
-     - run
-   * - nine points 2 um apart along the strap under each 16 um pad
-     - 1.68%
-     - 2.18%
-     - ir-h2
-   * - one point at each bump center
-     - 2.47%
-     - 3.66%
-     - ir-h2-sparse
+   release: PASS, 17 macros in the library list and 1 file without fakeram_256x128
 
-A sparser bump array or smaller pads raise the drop. With one point at each
-bump, the VSS drop exceeds the block's limit in the south-west and north-west
-corners of the core, within 43 um of the west edge, because the first column
-of VSS bumps lies 47 um in from that edge. It is worst at (23 um, 194 um).
+Its bad-input test, ``tests/check_release_bad.sh``, runs in CI and in
+``make signoff``. It passes only when the check fails on a netlist with one
+``fakeram_256x128`` instance and names that instance, and passes on a netlist
+that names the macro in comments alone. The target check's own bad-input test
+replaces one ``fakeram_256x64`` in a copy of the final netlist by
+``fakeram_256x128`` and expects the release item to fail.
