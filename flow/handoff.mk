@@ -14,15 +14,21 @@ HANDOFF_VIEWS := $(HANDOFF)/smg.gds $(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOF
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/smg_$(mode).sdc)
 
 .PHONY: handoff check-handoff
+.PRECIOUS: $(STAMPS)/handoff_sdc_%.sha $(STAMPS)/timing_model_%.sha
 
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/smg.gds: $(HANDOFF_FROM)/final.gds
 	@mkdir -p $(@D)
-	cp $< $@
+	@if ! cmp -s $< $@; then cp $< $@; fi
+
+# A view is rebuilt when the content of the database or of its scripts changes, as a stage is.
+HANDOFF_INPUTS := $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff.tcl
+$(STAMPS)/handoff.sha: $(HANDOFF_INPUTS) FORCE
+	$(call digest,$(HANDOFF_INPUTS),THREADS=$(THREADS))
 
 # abstract, netlists and parasitics
-$(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOFF)/smg_physical.v $(HANDOFF)/smg.spef &: $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff.tcl
+$(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOFF)/smg_physical.v $(HANDOFF)/smg.spef &: $(STAMPS)/handoff.sha
 	$(call run_stage,handoff,env HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff.tcl)
 
 # The kit's extraction rules hold one process corner, so every corner's parasitics are the one extraction.
@@ -30,11 +36,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).spef): $(HANDOFF)/s
 	ln -sf smg.spef $@
 
 # integration SDC by mode
-$(HANDOFF)/smg_%.sdc: constraints/%.sdc constraints/clocks.sdc $(HANDOFF)/smg.spef $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl
+HANDOFF_SDC_INPUTS = constraints/$*.sdc constraints/clocks.sdc $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl
+$(STAMPS)/handoff_sdc_%.sha: constraints/%.sdc constraints/clocks.sdc $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/handoff_sdc.tcl FORCE
+	$(call digest,$(HANDOFF_SDC_INPUTS),THREADS=$(THREADS))
+
+$(HANDOFF)/smg_%.sdc: $(STAMPS)/handoff_sdc_%.sha $(HANDOFF)/smg.spef
 	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff_sdc.tcl)
 
 # timing models, one corner a session
-$(HANDOFF)/smg_%.lib: $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl
+HANDOFF_MODEL_INPUTS = $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl
+$(STAMPS)/timing_model_%.sha: $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl FORCE
+	$(call digest,$(HANDOFF_MODEL_INPUTS),HANDOFF_CORNER=$* THREADS=$(THREADS))
+
+$(HANDOFF)/smg_%.lib: $(STAMPS)/timing_model_%.sha $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc
 	$(call run_stage,timing_model_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/timing_model.tcl)
 
 # checks of the views, each given its work folder
