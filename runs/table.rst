@@ -252,5 +252,65 @@ estimates.
      -
      - 149
      - 9,791.3
+   * - cts-j
+     - 2026-12-23
+     - working tree on df3f072
+     - clock tree
+     - +0.1
+     - 0
+     - +1.9
+     -
+     -
+     - 9,661.5
+   * - route_global-j
+     - 2026-12-23
+     - working tree on df3f072
+     - global route
+     - -1.0
+     - -1.0
+     - +1.6
+     - 0
+     -
+     - 9,776.6
+   * - eco-j
+     - 2026-12-23
+     - working tree on df3f072, from route-i
+     - ECO
+     - +9.1 (extracted)
+     - 0
+     - +4.0 (extracted)
+     -
+     - 0
+     - 9,789.3
+   * - place-k
+     - 2026-12-23
+     - 33480c0
+     - place
+     - +2.7
+     - 0
+     -
+     - 0
+     -
+     - 8,588.2
+   * - cts-k
+     - 2026-12-23
+     - 33480c0
+     - clock tree
+     - +1.1
+     - 0
+     - +1.7
+     -
+     -
+     - 9,393.7
+   * - route_global-k
+     - 2026-12-23
+     - 33480c0
+     - global route
+     - +7.2
+     - 0
+     - +3.6
+     - 0
+     -
+     - 9,556.1
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k).
