@@ -279,7 +279,7 @@ gave a core of about 133 um by 186 um. The outline was then derived once from
 the synthesized area at the RTL freeze and is fixed in the flow settings, so a
 later synthesis changes the utilization and not the outline.
 
-At ``LANES`` = 32 synthesis of the frozen RTL gives 7,895 um2 of cells, so the
+At ``LANES`` = 32 the synthesis of the RTL freeze gave 7,895 um2 of cells, so the
 core needs (7,895 + 6,180) / 0.52 = 27,067 um2. At a height of 1.4 times the
 width this is 139.04 um wide, which rounds to 139.05 um (2,575 sites of
 0.054 um). The height of 1.4 x 139.05 = 194.67 um rounds to 194.4 um in steps
@@ -297,11 +297,12 @@ of eight rows (2.16 um). A margin of one such step on each side gives the die.
    * - die
      - 143.37 x 198.72 um, 28,490.5 um2
    * - starting utilization
-     - 52.07% (synthesized cells and macros, run place-i)
+     - 52.07% at the freeze (run place-i), 51.55% for the RTL without constant
+       registers (run place-k)
 
 The floorplan stops when a size is off the site or row grid. The scan flops that
-replace the plain flops after synthesis raise the utilization to 55.4% before
-placement (run place-i).
+replace the plain flops after synthesis raise the utilization to 54.6% before
+placement (run place-k).
 
 Data flows from west to east. The 1,024 pixel pins take the lower part of the
 west edge on M4 and M6, in lane order, so that each sub-block row of the
