@@ -93,7 +93,7 @@ edge.
        of section 12, with chain 12's pair 1 um east of them
 
 The count of pins on each edge and layer is the same in the floorplan of run k
-and in the abstract of eco-h.
+and in the abstract that signoff-k checked.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ and in the abstract of eco-h.
      - 52
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry only its power
-grid. The abstract of eco-h obstructs the whole block on every layer that the
+grid. The abstract of signoff-k obstructs the whole block on every layer that the
 block uses except M7. The chip's nets cross the block only on the reserved M7
 tracks.
 Every third M7 track is reserved, from the track at x = 0.016 um at a pitch of
@@ -138,7 +138,7 @@ The block's supply pins are ``VDD`` and ``VSS``, each 13 vertical M9 straps of
 1.6 um that run the core's height (y = 2.15 to 196.57 um) at a pitch of 10.8 um.
 The ``VSS`` straps are centered at x = 4.16 + 10.8k um and the ``VDD`` straps
 2.64 um east of them, at x = 6.80 + 10.8k um, for k = 0 to 12 (floorplan-k).
-The abstract of eco-h has the same 13 shapes for each rail, all on M9. The
+The abstract of signoff-k has the same 13 shapes for each rail, all on M9. The
 grid's M8 straps carry no pins.
 
 The block's static drop is at most 3% of the supply on each rail, which the
@@ -148,13 +148,14 @@ by half a pitch, and that each bump's pad covers 16 um of the M9 strap of its
 rail below it. The bump centers are those listed in the block's sign-off
 configuration.
 
-On the workload at 1.1 GHz the block draws 56.9 mW at the typical corner, of
-which 30.9 mW is in the ten macros (run ir-h2 on eco-h). The macro power is the
+On the workload at 1.1 GHz the block draws 56.8 mW at the typical corner, of
+which 30.9 mW is in the ten macros (run signoff-k). The macro power is the
 kit views' own. Their clock pin alone gives about 3 mW a macro at 1.1 GHz
 (1.345 pJ an edge), which covers the 3 mW for each 256x64 and the 2 mW for each
-128x64 that the drop analysis assumes at full rate. Both runs below read the
-routed block eco-h, and their figures are estimates, because the fakeram views
-are typical-only.
+128x64 that the drop analysis assumes at full rate. All figures below are
+estimates, because the fakeram views are typical-only. The run with one point
+at each bump read the earlier routed block eco-h, whose drop with the pads was
+within 0.05% of that of signoff-k.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +165,10 @@ are typical-only.
      - VSS drop
      - run
    * - nine points 2 um apart along the strap under each 16 um pad
+     - 1.73%
+     - 2.18%
+     - signoff-k
+   * - the same, on eco-h
      - 1.68%
      - 2.18%
      - ir-h2
@@ -453,7 +458,8 @@ divided from west to east into 23 strips of equal count, one for each chain, and
 each chain climbs the western half of its strip and comes down the eastern half,
 so that both ends lie near its pins on the south edge. No chain ends on the
 first stage of a synchronizer. Every scan port has a buffer next to its pin, as
-every other port has, and route_global-k counts no port without one.
+every other port has, and every stage of run k from placement on counts no
+port without one.
 
 In shift mode ``scan_en`` and ``test_mode`` are high and ``rst_n`` and
 ``cfg_rst_n`` are held high. Every scan flop then takes its scan input, and
@@ -606,11 +612,13 @@ The flow runs the check on the synthesized netlist before the floorplan, and
 It is run alone on the synthesized netlist with ``make check-release``, or on
 any netlist, LEF or Liberty file, such as the hand-off views, with
 ``tclsh flow/check_release.tcl FILE ...`` and ``FLOW_HOME`` set to the installed
-flow. The synthesized netlist of run k gave the following line.
+flow. In signoff-k the synthesized netlist and the final netlist each gave a
+line such as the following.
 
 ::
 
    release: PASS, 17 macros in the library list and 1 file without fakeram_256x128
+   targets: PASS final.release: build/smg/final.v: 17 macros in the library list and 1 file without fakeram_256x128
 
 Its bad-input test, ``tests/check_release_bad.sh``, runs in CI and in
 ``make signoff``. It passes only when the check fails on a netlist with one
