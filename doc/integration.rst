@@ -475,7 +475,7 @@ Hand-off views
 ``make handoff`` builds the views of the routed block in ``build/smg/handoff``
 from the final database and its stream, and ``make check-handoff`` builds them
 and runs their checks. ``make signoff`` builds and checks them after the flow.
-The figures below are those of run eco-h.
+The figures below are those of run signoff-k.
 
 .. list-table::
    :header-rows: 1
@@ -498,17 +498,20 @@ The figures below are those of run eco-h.
    * - ``smg_slow.spef``, ``smg_fast.spef``, ``smg_typical.spef``
      - links to ``smg.spef``, since the kit's rules hold one process corner
    * - ``smg_slow.lib``, ``smg_fast.lib``, ``smg_typical.lib``
-     - the timing models of the functional mode
+     - the max views of the timing models of the functional mode, read with
+       ``read_liberty -max``
+   * - ``smg_slow_min.lib``, ``smg_fast_min.lib``, ``smg_typical_min.lib``
+     - the min views of the same models, with the earliest clock-to-output
+       delays, read with ``read_liberty -min``
    * - ``smg_func.sdc``, ``smg_shift.sdc``
      - the block's constraints by mode, each exception with its reason
 
 On M7 the obstruction is a set of strips between the reserved tracks. Each strip
 ends a wire width and a spacing from the wire of a reserved track, so a chip
 wire on any reserved track keeps its spacing to the block, and every M7 shape of
-the block lies inside a strip. The abstract of eco-h holds 743 reserved tracks,
-since its outline was derived from its own synthesis before the outline was
-fixed and is narrower than that of run k. The supply pins are the block's M9
-straps, 13 for each rail.
+the block lies inside a strip. The abstract of signoff-k leaves all 747
+reserved tracks free, and all 111 M7 shapes of the block lie inside the strips.
+The supply pins are the block's M9 straps, 13 for each rail.
 
 The constraint files carry the sign-off constraints of each mode with one
 file's text in place of every file that it reads. They set no driving cell,
@@ -530,16 +533,48 @@ functional mode, with ``scan_en`` and ``test_mode`` low. Scan shift at the chip
 is timed flat with ``smg_shift.sdc``. ``rst_n`` and ``cfg_rst_n`` get setup arcs
 from their ``set_max_delay`` bounds, which the integration constraints keep.
 
+An NLDM arc has one table for the earliest and the latest output change, and
+``write_timing_model`` writes the arc of each output from its latest register.
+At ``src_ready``, ``ref_ready``, ``evt_ready`` and ``map_valid`` an AND joins
+the ready register with the retimed core reset (``u_core_retime.reset_out``),
+so the earliest change comes much sooner than the latest. The same session
+therefore also writes a min view. It is the max view with the library named
+``smg_CORNER_min`` and with the clock-to-output delay tables of each output
+lowered by the spread between the latest and the earliest arrival at that
+output in flat timing. The spread is taken from the clock port with the
+constraints' output load and without their derates, as the model is, and for
+the rising and the falling output separately. The transition tables stay as
+written, because the earliest and the latest change leave through the same
+output buffer. The input arcs and the clock tree latency are those of the max
+view, so the min view is a complete library with the same cell and pins. The
+script stops on an output whose clock-to-output group or table it cannot find
+or read. In run signoff-k the largest spread was at ``src_ready``, 184.8 ps at
+the slow corner, 93.2 ps at the fast corner and 126.7 ps at the typical
+corner.
+
+The chip reads both views at each corner, the max view for setup and the
+latest clock to output and the min view for hold and the earliest clock to
+output.
+
+::
+
+   read_liberty -corner slow -max smg_slow.lib
+   read_liberty -corner slow -min smg_slow_min.lib
+
 The chip must time the models with propagated clocks. With an ideal clock,
 OpenSTA takes the latency at the block's clock pin for that of the block's
 registers and subtracts the model's clock tree latency from every check.
 
-The models were compared, port by port, with flat timing of the same database
-in the functional mode, at each corner. The model is the only cell of a netlist
-with the block's ports, timed with the block's sign-off constraints, and its
-slack is moved from the clock pin to the register that the budgets count from,
-at its late arrival in setup checks and its early arrival in hold checks. A
-positive difference means that the model is optimistic.
+The models of the database of run signoff-k were compared, port by port, with
+flat timing of the same database in the functional mode, at each corner. The
+model is the only cell of a netlist with the block's ports, timed with the
+block's sign-off constraints, with the max view read with ``-max`` and the min
+view with ``-min``. Setup at the inputs and the latest clock to output are
+therefore read from the max view, and hold at the inputs and the earliest clock
+to output from the min view. The model's slack is moved from the clock pin to
+the register that the budgets count from, at its late arrival in setup checks
+and its early arrival in hold checks. A positive difference means that the
+model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -552,42 +587,44 @@ positive difference means that the model is optimistic.
      - tolerance (ps)
    * - setup at the inputs
      - 1,129
-     - +8.5 to +27.6
-     - +7.0 to +22.6
-     - +7.9 to +24.6
+     - +6.8 to +25.9
+     - +7.0 to +20.2
+     - +7.7 to +22.0
      - -5 to +35
    * - hold at the inputs
      - 1,129
-     - +7.8 to +28.1
-     - -0.2 to +11.1
-     - +1.2 to +16.9
+     - +7.4 to +29.0
+     - +0.3 to +11.9
+     - +1.3 to +17.7
      - -5 to +35
    * - latest clock to output
      - 183
-     - -11.9 to -3.3
-     - -12.0 to -7.5
-     - -13.6 to -7.2
+     - -13.1 to -2.9
+     - -12.2 to -7.2
+     - -14.0 to -5.9
      - -20 to +5
    * - earliest clock to output
      - 183
-     - +19.8 to +112.8
-     - +16.4 to +64.2
-     - +18.9 to +81.2
-     - -5 to +120
+     - +5.5 to +14.0
+     - +7.5 to +11.4
+     - +6.9 to +13.2
+     - -5 to +35
 
-The check of the views fails on any port outside its tolerance. The model is
-optimistic at the inputs because ``write_timing_model`` times the block without
-the 5% derates of the constraints, so it misses about a twentieth of the clock
-latency and of the input path. The largest differences are at ``map_ready``,
-whose path to the load enable of the map register is the longest input path.
-The model has one arc for each output, from its latest register, so its earliest
-output change is late. The difference is largest at ``src_ready``,
-``map_valid``, ``evt_ready`` and ``ref_ready``, where the AND with the retimed
-reset joins two registers (at the fast corner 64 ps at ``src_ready`` and at most
-24 ps at the outputs that leave a register directly). Where the chip's hold
-slack at a block output, or its setup or hold slack at a block input, is less
-than the figure of the table for its corner, that port must be timed flat with
-the block's netlist and parasitics.
+The check of the views fails on any port outside its tolerance. Its bad-input
+test expects it to fail on the slow views offered as the fast ones, on a max
+view with 50 ps less setup at ``src_data[5]``, on a min view whose clock to
+output at ``src_ready`` is 150 ps late, and on the slow max view offered as the
+min view. The last gave +169.0 ps at ``src_ready``, the figure of the single
+view that run signoff-k failed on. The model is optimistic at the inputs
+because ``write_timing_model`` times the block without the 5% derates of the
+constraints, so it misses about a twentieth of the clock latency and of the
+input path. The largest setup differences are at ``map_ready``, whose path to
+the load enable of the map register is the longest input path, and at
+``ref_data[42]``. The largest hold differences, at the slow corner, are at
+``evt_data`` and ``scan_in``. Where the chip's setup or hold slack at a block
+input, or its hold slack at a block output, is less than the most optimistic
+figure of the table for that check and corner, that port must be timed flat
+with the block's netlist and parasitics.
 
 Memory-release check
 --------------------

@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CHECKS_DIR ?= $(BUILD)/handoff_checks
 
 HANDOFF_VIEWS := $(HANDOFF)/smg.gds $(HANDOFF)/smg.lef $(HANDOFF)/smg.v $(HANDOFF)/smg_physical.v $(HANDOFF)/smg.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).spef $(HANDOFF)/smg_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).spef $(HANDOFF)/smg_$(corner).lib $(HANDOFF)/smg_$(corner)_min.lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/smg_$(mode).sdc)
 
 .PHONY: handoff check-handoff
@@ -44,11 +44,13 @@ $(HANDOFF)/smg_%.sdc: $(STAMPS)/handoff_sdc_%.sha $(HANDOFF)/smg.spef
 	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff_sdc.tcl)
 
 # timing models, one corner a session
+# Each session writes the max and the min view of its corner. make takes the rule with the shortest stem,
+# so smg_slow_min.lib is made by this rule with the stem slow.
 HANDOFF_MODEL_INPUTS = $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl
 $(STAMPS)/timing_model_%.sha: $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl FORCE
 	$(call digest,$(HANDOFF_MODEL_INPUTS),HANDOFF_CORNER=$* THREADS=$(THREADS))
 
-$(HANDOFF)/smg_%.lib: $(STAMPS)/timing_model_%.sha $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc
+$(HANDOFF)/smg_%.lib $(HANDOFF)/smg_%_min.lib: $(STAMPS)/timing_model_%.sha $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc
 	$(call run_stage,timing_model_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/timing_model.tcl)
 
 # checks of the views, each given its work folder

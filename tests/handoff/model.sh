@@ -17,7 +17,7 @@ for corner in $corners; do
     failed=$((failed + 1))
     continue
   fi
-  CORNER=$corner LIB=${MODEL_LIB:-$handoff/smg_$corner.lib} FLAT_TABLE=$work/flat_$corner.txt \
+  CORNER=$corner MAX_LIB=$handoff/smg_$corner.lib MIN_LIB=$handoff/smg_${corner}_min.lib FLAT_TABLE=$work/flat_$corner.txt \
     NETLIST=$handoff/smg.v WORK=$work sta -no_init -no_splash -exit tests/handoff/model_compare.tcl \
     > "$work/compare_$corner.log" 2>&1
   status=$?

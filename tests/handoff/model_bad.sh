@@ -1,7 +1,9 @@
 #!/bin/sh
-# The model check must fail on the slow corner's model offered as the fast one, the fault of a view written
-# with both corners loaded, and on a copy of the fast model whose setup at src_data[5] is 50 ps short
-# on both edges.
+# The model check must fail on the slow corner's views offered as the fast ones, the fault of views written
+# with both corners loaded, on a copy of the fast max view whose setup at src_data[5] is 50 ps short on
+# both edges, on a copy of the fast min view whose clock to output at src_ready is 150 ps late, and on the
+# slow max view offered as the slow min view, which gives the earliest change at src_ready from the latest
+# register.
 set -u
 database=${1:-build/smg/final.odb}
 handoff=${2:-build/smg/handoff}
@@ -15,25 +17,49 @@ awk '
   { print }
 ' "$handoff/smg_fast.lib" > "$work/smg_fast_short.lib"
 if cmp -s "$handoff/smg_fast.lib" "$work/smg_fast_short.lib"; then
-  echo "model_bad: FAIL, the spoiled copy could not be made"
+  echo "model_bad: FAIL, the spoiled copy of the max view could not be made"
   exit 1
 fi
 
-CORNER=fast HANDOFF_DB=$database SPEF=$handoff/smg_fast.spef FLAT_TABLE=$work/flat_fast.txt BUILD_DIR=${BUILD_DIR:-build/smg} \
-  openroad -no_init -no_splash -exit tests/handoff/model_flat.tcl > "$work/flat_fast.log" 2>&1 || {
-  tail -5 "$work/flat_fast.log"
-  echo "model_bad: FAIL, flat timing did not run"
+awk '
+  /pin\("src_ready"\)/ { pin = 1 }
+  pin && /cell_(rise|fall)\(/ { table = 1 }
+  pin && table && /values\("/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", values[i] + 150)
+    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+    table = 0
+    if (++raised == 2) pin = 0
+  }
+  { print }
+' "$handoff/smg_fast_min.lib" > "$work/smg_fast_min_late.lib"
+if cmp -s "$handoff/smg_fast_min.lib" "$work/smg_fast_min_late.lib"; then
+  echo "model_bad: FAIL, the spoiled copy of the min view could not be made"
   exit 1
-}
+fi
+
+for corner in fast slow; do
+  CORNER=$corner HANDOFF_DB=$database SPEF=$handoff/smg_$corner.spef FLAT_TABLE=$work/flat_$corner.txt \
+    BUILD_DIR=${BUILD_DIR:-build/smg} openroad -no_init -no_splash -exit tests/handoff/model_flat.tcl \
+    > "$work/flat_$corner.log" 2>&1 || {
+    tail -5 "$work/flat_$corner.log"
+    echo "model_bad: FAIL, flat timing did not run at the $corner corner"
+    exit 1
+  }
+done
 
 missing=0
 expect() {
   name=$1
-  lib=$2
-  shift 2
+  corner=$2
+  max_lib=$3
+  min_lib=$4
+  shift 4
   mkdir -p "$work/$name"
-  CORNER=fast LIB=$lib FLAT_TABLE=$work/flat_fast.txt NETLIST=$handoff/smg.v WORK=$work/$name \
-    sta -no_init -no_splash -exit tests/handoff/model_compare.tcl > "$work/$name.log" 2>&1
+  CORNER=$corner MAX_LIB=$max_lib MIN_LIB=$min_lib FLAT_TABLE=$work/flat_$corner.txt NETLIST=$handoff/smg.v \
+    WORK=$work/$name sta -no_init -no_splash -exit tests/handoff/model_compare.tcl > "$work/$name.log" 2>&1
   status=$?
   grep "^model" "$work/$name.log"
   [ $status -ne 0 ] || { echo "model_bad: the $name copy passed"; missing=$((missing + 1)); }
@@ -45,8 +71,14 @@ expect() {
   done
 }
 
-expect slow_as_fast "$handoff/smg_slow.lib" "model: .*clock_to_output_max: flat slack" "model FAIL fast"
-expect short_setup "$work/smg_fast_short.lib" "model: src_data\[5\] setup: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
+expect slow_as_fast fast "$handoff/smg_slow.lib" "$handoff/smg_slow_min.lib" \
+  "model: .*clock_to_output_max: flat slack" "model FAIL fast"
+expect short_setup fast "$work/smg_fast_short.lib" "$handoff/smg_fast_min.lib" \
+  "model: src_data\[5\] setup: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
+expect late_output fast "$handoff/smg_fast.lib" "$work/smg_fast_min_late.lib" \
+  "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
+expect max_as_min slow "$handoff/smg_slow.lib" "$handoff/smg_slow.lib" \
+  "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL slow"
 
 if [ $missing -eq 0 ]; then
   echo "model_bad: PASS, every spoiled model fails as expected"

@@ -5,13 +5,12 @@ set work $::env(WORK)
 
 # tolerances, least and most difference in ps
 # The model is timed without the SDC's derates, so it is optimistic at the inputs by about a twentieth of
-# the clock latency and the input path. It has one arc an output, from the latest register, so its
-# earliest output change is late where two registers meet at an output (the ready outputs and map_valid).
+# the clock latency and the input path.
 set tolerances {
   setup {-5 35}
   hold {-5 35}
   clock_to_output_max {-20 5}
-  clock_to_output_min {-5 120}
+  clock_to_output_min {-5 35}
 }
 
 # flat figures
@@ -61,7 +60,10 @@ close $channel
 foreach lib [concat $cell_libs($corner) $macro_libs] {
   read_liberty $lib
 }
-read_liberty $::env(LIB)
+# Setup and the latest clock to output are read from the max view, hold and the earliest clock to output
+# from the min view.
+read_liberty -max $::env(MAX_LIB)
+read_liberty -min $::env(MIN_LIB)
 read_verilog [file join $work wrapper.v]
 link_design smg_wrapper
 
