@@ -44,14 +44,20 @@ $(HANDOFF)/smg_%.sdc: $(STAMPS)/handoff_sdc_%.sha $(HANDOFF)/smg.spef
 	$(call run_stage,handoff_sdc_$*,env HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/handoff_sdc.tcl)
 
 # timing models, one corner a session
-# Each session writes the max and the min view of its corner. make takes the rule with the shortest stem,
-# so smg_slow_min.lib is made by this rule with the stem slow.
+# Each session writes the max and the min view of its corner. The max view stands for both in make, since
+# a pattern rule with two targets had make remake the min views on every call.
 HANDOFF_MODEL_INPUTS = $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl
 $(STAMPS)/timing_model_%.sha: $(HANDOFF_DB) $(COMMON_SCRIPTS) flow/timing_model.tcl FORCE
 	$(call digest,$(HANDOFF_MODEL_INPUTS),HANDOFF_CORNER=$* THREADS=$(THREADS))
 
-$(HANDOFF)/smg_%.lib $(HANDOFF)/smg_%_min.lib: $(STAMPS)/timing_model_%.sha $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc
+HANDOFF_MAX_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner).lib)
+HANDOFF_MIN_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/smg_$(corner)_min.lib)
+
+$(HANDOFF_MAX_LIBS): $(HANDOFF)/smg_%.lib: $(STAMPS)/timing_model_%.sha $(HANDOFF)/smg_%.spef $(HANDOFF)/smg_func.sdc
 	$(call run_stage,timing_model_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) $(OPENROAD) flow/timing_model.tcl)
+
+$(HANDOFF_MIN_LIBS): $(HANDOFF)/smg_%_min.lib: $(HANDOFF)/smg_%.lib
+	@if [ ! -f $@ ]; then echo "handoff: the session of $< wrote no $@"; rm -f $<; exit 1; fi
 
 # checks of the views, each given its work folder
 handoff_model_check = sh tests/handoff/model.sh $(HANDOFF_DB) $(HANDOFF) $(1)
