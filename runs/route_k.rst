@@ -6,8 +6,8 @@ threads at commit 33480c0. It was the first whole build of the RTL without
 constant registers (Synthesis for the RTL check, section Constant registers in
 the RTL), synthesized without ``-keepdc``, on the outline of the freeze that
 the settings now fix. The port buffers came in at stitching and the stray
-clock sinks were moved in the clock-tree stage (stage_moves.rst). The ECO ran
-with the routing fix of eco_route.rst and margins of 12 ps for setup and 7 ps
+clock sinks were moved in the clock-tree stage (Runs place-j to route_global-j). The ECO ran
+with the routing fix of Runs eco-i and eco-j, and margins of 12 ps for setup and 7 ps
 for hold.
 
 .. list-table::

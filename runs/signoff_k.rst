@@ -3,7 +3,7 @@ Run signoff-k: the whole sign-off run on eco-k
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` was run from a
 clean clone of c9baba8, with its build folder on the cache of run k
-(route_k.rst), so that no flow stage ran again. The hand-off views were built
+(Runs place-k to eco-k), so that no flow stage ran again. The hand-off views were built
 first. The command took 967 s and signed the block off:
 
 .. code-block:: text
@@ -82,7 +82,7 @@ view at each corner, taken up in the record of the release run.
      - 23.998 cycles a block
      - 24
 
-The drop of signoff-h counted the macros twice (ir_h2.rst). The worst setup
+The drop of signoff-h counted the macros twice (Runs ir-h2 and ir-h2-sparse). The worst setup
 path runs from ``u_stream_in.count[1][1]`` to ``u_dta.exact_1``, the path that
 already missed at route_global-i. The ECO stage could only size cells, swap
 pins and change threshold on it, which left it at +5.0 ps, half the team's

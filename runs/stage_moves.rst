@@ -20,7 +20,7 @@ Floorplan). The floorplan of the ``-keepdc`` netlist came out identical to
 that of place-i, byte for byte.
 
 These runs rebuilt place_global to route_global on the ``-keepdc`` netlist of
-route_i.rst, on 8 threads:
+Runs place-i to eco-i, on 8 threads:
 
 .. code-block:: text
 

@@ -1,0 +1,58 @@
+Runs release-a and release-b: release 1.0
+=========================================
+
+Each release run cloned the release candidate into a clean folder, linked its
+build folder to the cache of run k, and ran three commands in turn, on 8 flow
+threads and 12 sign-off cores:
+
+.. code-block:: text
+
+   make signoff THREADS=8 SIGNOFF_JOBS=12
+   make handoff THREADS=8
+   signoff run signoff/smg.toml -j 12 --release
+
+No flow stage ran again in either run, since the stamps of run k matched.
+
+Release-a, on 5d26191, passed every command. ``make signoff`` built the new
+min-delay timing models and passed all fourteen steps, among them the check of
+the timing models that signoff-k had failed (Run signoff-k):
+
+.. code-block:: text
+
+   signoff: model        PASS  119 s
+   signoff: model_bad    PASS  94 s
+   14 passed, 0 open, 0 failed
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (make signoff)
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+Its ``make handoff`` wrote the three corners' timing models again, although
+nothing had changed. The min view and the max view of a corner were the two
+targets of one pattern rule, and make remade the min view "due to unknown
+reasons" after it had found the max view current. The min view now follows the
+max view in a rule of its own, and a second call of ``make handoff`` runs
+nothing. Release-b repeats the release on 5f0dd69, which holds that fix:
+
+.. code-block:: text
+
+   signoff: signoff      PASS  828 s
+   signoff: model        PASS  126 s
+   (the other twelve steps PASS)
+   14 passed, 0 open, 0 failed
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (make signoff)
+   make handoff: nothing to run, 2 s
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+The ``--release`` run compared its figures with ``runs/signoff.csv`` of
+signoff-k and found all 16 within 2% (the record check). The figures of the
+release are therefore those of signoff-k (Run signoff-k), and the README gives
+them.
+
+The command's notes name what it left out or estimated. The DRC deck ran on 60
+of the die's 300 windows of 10 um. Two more draws with ``--only drc --seed 2``
+and ``--seed 3`` covered other windows, and both passed (918 s and 922 s,
+``PASS  drc  3 of 3 items passed``). The three draws together still leave part
+of the die unchecked. The routing check held
+the nets with a non-default rule to the LEF's spacing rather than to that
+rule's. The fakeram timing and power figures rest on typical-only views and are
+estimates, and ASAP7 has no LVS deck, so LVS traced the GDS's wires to the
+cells' pins without extracting devices.

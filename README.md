@@ -17,13 +17,13 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is signed off. The whole sign-off run signoff-k, from a clean clone of c9baba8 on the database of
-eco-k, ended with `SIGNOFF PASS smg: 28 passed` ([its record](runs/signoff_k.rst)), and the figures below are
-its own unless a row names another run. Thirteen of the fourteen steps of the project's own scripts passed in
-that run. The check of the Liberty timing models against the block's flat timing failed at the slow corner,
-where the model's single clock-to-output arc overstates the chip's hold slack at `src_ready`, `ref_ready` and
-`map_valid` by up to 169 ps. The pending list is empty. The runs are in [the run table](runs/table.rst), and
-the records of the last whole build in [route_k.rst](runs/route_k.rst).
+The block is signed off, and release 1.0 is commit 5f0dd69 ([the release note](doc/release.rst)). From a clean
+checkout of that commit, on the results of run k, `make signoff` passed all fourteen of its steps with
+`SIGNOFF PASS smg: 29 passed`, `make handoff` found every view current, and `signoff run signoff/smg.toml
+--release` ended with `SIGNOFF PASS smg: 29 passed` ([the record](runs/release.rst)). The figures below are
+those of that database, recorded by run signoff-k in `runs/signoff.csv` ([its record](runs/signoff_k.rst)),
+unless a row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and
+the stages of the last whole build in [route_k.rst](runs/route_k.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,8 +73,8 @@ commit. CI runs the coverage check on every landing.
 
 `make handoff` builds the views of the routed block in `build/smg/handoff` from the final database, and
 `make check-handoff` also checks them. `make signoff` builds and checks them after the flow. The views are the
-GDS, the LEF abstract with every reserved M7 track left free, a Liberty timing model for each corner written in
-a session of its own, the netlist with and without physical cells, the parasitics for each corner and the SDC
+GDS, the LEF abstract with every reserved M7 track left free, a max and a min Liberty timing model for each
+corner written in a session of its own, the netlist with and without physical cells, the parasitics for each corner and the SDC
 of each mode. The integration notes describe each and its use. The memory-release check (`make
 check-release`), which fails on any instance or view of the withdrawn `fakeram_256x128`, is a deliverable too.
 It runs before every floorplan, and `tests/check_release_bad.sh` shows it failing on a bad input.
