@@ -66,3 +66,7 @@ The timing models remain optimistic by up to 29 ps at the inputs and 14 ps at
 the earliest clock to output against flat timing (integration notes, section
 Timing models). A port with less slack than that at the chip must be timed
 flat.
+
+The DRC deck checks a sample of 60 of the die's 300 windows in each run. The
+release run and six more draws on other windows passed, and some windows may
+still be unchecked.

@@ -48,10 +48,10 @@ release are therefore those of signoff-k (Run signoff-k), and the README gives
 them.
 
 The command's notes name what it left out or estimated. The DRC deck ran on 60
-of the die's 300 windows of 10 um. Two more draws with ``--only drc --seed 2``
-and ``--seed 3`` covered other windows, and both passed (918 s and 922 s,
-``PASS  drc  3 of 3 items passed``). The three draws together still leave part
-of the die unchecked. The routing check held
+of the die's 300 windows of 10 um. Six more draws, ``--only drc --seed 2`` to
+``--seed 7`` on the same GDS, covered other windows, and each passed
+(``PASS  drc  3 of 3 items passed``, 846 to 922 s). The seven draws are random,
+so some windows may still be unchecked. The routing check held
 the nets with a non-default rule to the LEF's spacing rather than to that
 rule's. The fakeram timing and power figures rest on typical-only views and are
 estimates, and ASAP7 has no LVS deck, so LVS traced the GDS's wires to the
