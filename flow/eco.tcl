@@ -314,12 +314,87 @@ write_stage eco
 
 # extracted timing after the repair
 read_extraction eco
+
+# threshold round
+# The route of the changed nets moves their wires, so the extracted slack can fall under the margin again
+# (eco-k: +12.3 ps at the repair, +5.0 ps once routed and extracted). The kit's threshold flavors of a cell
+# differ only in their implant layers, so a change of flavor keeps every wire, and the extraction above
+# still holds. A swap of master calls back into the global router, which needs an incremental session and
+# then drops the wires of the cell's nets (nine nets in a trial on eco-k). Every wire is therefore copied
+# aside, and each dropped one is put back, since its shapes still fit the new flavor.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block 1]
+    $copy append $wire
+    lappend held $net $copy
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_THRESHOLD_MARGIN) -sequence vt_swap -verbose
+
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "eco: the threshold round added $name"
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} {
+    continue
+  }
+  if {![regexp {^(.+)_ASAP7_75t_\w+$} $before -> base_before] || ![regexp {^(.+)_ASAP7_75t_\w+$} $after -> base_after]
+      || $base_before ne $base_after} {
+    error "eco: the threshold round changed $name from $before to $after, which is more than its flavor"
+  }
+  puts "eco: $name from $before to $after for setup"
+  lappend swapped $inst
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "eco: the threshold round removed cells"
+}
+
+# put back dropped wires
+set swapped_nets {}
+foreach inst $swapped {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set swapped_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set restored 0
+foreach {net copy} $held {
+  if {[$net getWire] eq "NULL"} {
+    if {![dict exists $swapped_nets [$net getName]]} {
+      error "eco: the threshold round dropped the wire of [$net getName], which no swapped cell drives or loads"
+    }
+    [odb::dbWire_create $net] append $copy
+    incr restored
+  }
+  odb::dbWire_destroy $copy
+}
+if {![design_is_routed -verbose]} {
+  error "eco: nets are left without wires after the threshold round"
+}
+puts "eco: threshold round changed the flavor of [llength $swapped] cells and put back $restored wires"
+if {[llength $swapped] > 0} {
+  global_connect
+  write_stage eco
+}
 stage_summary eco
 set channel [open [file join $report_dir eco_summary.txt] a]
 puts $channel [format "%-28s %s" cells_added $added]
 puts $channel [format "%-28s %s" cells_resized $resized]
 puts $channel [format "%-28s %s" cells_removed $removed]
 puts $channel [format "%-28s %s" nets_rerouted [dict size $changed_nets]]
+puts $channel [format "%-28s %s" cells_threshold_swapped [llength $swapped]]
 puts $channel [format "%-28s %s" drc_violations $violations]
 puts $channel [format "%-28s %s" design_routed [design_is_routed]]
 close $channel
