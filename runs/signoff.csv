@@ -8,8 +8,8 @@ smg,exceptions,14
 smg,hold_slack_ns,0.00698
 smg,max_delays_ns,10.909
 smg,period_ns,0.909
-smg,power_mw,56.7981
-smg,setup_slack_ns,0.005019
+smg,power_mw,56.7982
+smg,setup_slack_ns,0.016964
 smg,synth_cells,55415
 smg,timed_endpoints,49061
 smg,wire_length_um,384384
