@@ -539,48 +539,106 @@ functional mode, with ``scan_en`` and ``test_mode`` low. Scan shift at the chip
 is timed flat with ``smg_shift.sdc``. ``rst_n`` and ``cfg_rst_n`` get setup arcs
 from their ``set_max_delay`` bounds, which the integration constraints keep.
 
+The model is written before the session times the block. After a hold report
+in the same session, ``write_timing_model`` kept the constraints' 4 fF port
+loads, which added 4 fF to every pin capacitance and about 10 ps to each clock
+to output at the chip's load. The models of run signoff-k had this fault. The
+session's own timing after ``write_timing_model`` lacked the port loads until
+the parasitics were read again, so they are read again before the block is
+timed.
+
+Derates
+~~~~~~~
+
+``write_timing_model`` times the block without the 5% derates of the
+constraints (10% on the memories). The session then times the block flat with
+and without the derates, and every arc gets the difference, for the rising and
+the falling input or output separately.
+
+- Each setup constraint is raised by the loss of required time at its input that
+  the derates cause, and each hold constraint by the rise of its hold required
+  time. The required time is the slack with the arrival at the port taken out.
+  The slack alone would also count the derate of the reference register's clock
+  latency, from which the input delay counts, and at the chip that derate
+  belongs to the chip's own launching register.
+- Each clock-to-output table is moved so that at the constraints' 4 fF, with the
+  pin's own capacitance, it gives the latest flat arrival with the derates. In
+  run model-l the derates added 14.9 to 30.0 ps at the slow corner. The move
+  also takes in what the lumped load of the table misses on a long output wire,
+  up to 8.6 ps at ``cfg_dout[2]``.
+- The transition tables and the clock tree latency stay as written. The chip
+  reads the latency only in clock tree synthesis, which balances delays without
+  derates, and in latency reports, and no check uses it with propagated clocks.
+
+No port path passes a macro, so the memories' derate does not enter the
+models. The tables are exact at a 4 fF load. At a larger load the derate of the
+output buffer's added delay is missing, at most 2.1 ps at 20 fF and 11.2 ps at
+92 fF at the slow corner (``scan_out``). The script stops on any arc, table or
+number that it cannot read and on any constrained port whose arcs it has not
+corrected.
+
+Min view
+~~~~~~~~
+
 An NLDM arc has one table for the earliest and the latest output change, and
 ``write_timing_model`` writes the arc of each output from its latest register.
 At ``src_ready``, ``ref_ready``, ``evt_ready`` and ``map_valid`` an AND joins
 the ready register with the retimed core reset (``u_core_retime.reset_out``),
 so the earliest change comes much sooner than the latest. The same session
 therefore also writes a min view. It is the max view with the library named
-``smg_CORNER_min`` and with the clock-to-output delay tables of each output
-lowered by the spread between the latest and the earliest arrival at that
-output in flat timing. The spread is taken from the clock port with the
-constraints' output load and without their derates, as the model is, and for
-the rising and the falling output separately. The transition tables stay as
-written, because the earliest and the latest change leave through the same
-output buffer. The input arcs and the clock tree latency are those of the max
-view, so the min view is a complete library with the same cell and pins. The
-script stops on an output whose clock-to-output group or table it cannot find
-or read. In run signoff-k the largest spread was at ``src_ready``, 184.8 ps at
-the slow corner, 93.2 ps at the fast corner and 126.7 ps at the typical
-corner.
+``smg_CORNER_min`` and with each clock-to-output table moved to give the
+earliest flat arrival with the derates at the same load. In run model-l the min
+view lies up to 235.6 ps below the max view at ``src_ready`` at the slow corner,
+123.5 ps at the fast corner and 164.5 ps at the typical corner. Its input arcs
+and clock tree latency are those of the max view, so the min view is a complete
+library with the same cell and pins.
+
+Reading the models
+~~~~~~~~~~~~~~~~~~
 
 The chip reads both views at each corner, the max view for setup and the
 latest clock to output and the min view for hold and the earliest clock to
-output.
+output. The models already carry the block's derates, so the chip must keep its
+own derates off the block's arcs by setting them to 1.0 on the block's
+instance (here ``u_smg``). The chip's derates on its own cells and nets, and on
+its clock tree up to the block's clock pins, stay as they are. If the chip also
+derates timing checks (``-cell_check``), the same applies to the block.
 
 ::
 
    read_liberty -corner slow -max smg_slow.lib
    read_liberty -corner slow -min smg_slow_min.lib
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_smg]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_smg]
 
 The chip must time the models with propagated clocks. With an ideal clock,
 OpenSTA takes the latency at the block's clock pin for that of the block's
 registers and subtracts the model's clock tree latency from every check.
 
-The models of the database of run signoff-k were compared, port by port, with
-flat timing of the same database in the functional mode, at each corner. The
-model is the only cell of a netlist with the block's ports, timed with the
-block's sign-off constraints, with the max view read with ``-max`` and the min
-view with ``-min``. Setup at the inputs and the latest clock to output are
-therefore read from the max view, and hold at the inputs and the earliest clock
-to output from the min view. The model's slack is moved from the clock pin to
-the register that the budgets count from, at its late arrival in setup checks
-and its early arrival in hold checks. A positive difference means that the
-model is optimistic.
+The arcs assume a sharp edge at the clock pins and at the inputs, since the
+check arcs and the clock tree inside the model take no input transition. The
+chip must drive ``clk`` and ``cfg_clk`` from its clock tree. With the clock
+pins driven from a ``BUFx2_ASAP7_75t_L``, whose edge there is 128 ps at the slow
+corner, the models of run model-l were optimistic by up to 16.2 ps in the latest
+clock to output and 9.9 ps in hold at ``cfg_din_valid`` at the slow corner.
+
+Comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run model-l rebuilt the hand-off timing models on the database of run k with
+the corrected script and compared them, port by port, with flat timing of the
+same database in the functional mode, at each corner. Flat timing uses the
+block's sign-off constraints with one change. ``clk`` and ``cfg_clk`` are
+driven from a ``BUFx16f_ASAP7_75t_L``, the block's own clock root buffer, as
+the chip's clock tree would drive them (an edge of about 20 ps). The model is
+the only cell of a netlist with the block's ports, timed with the same
+constraints, with the derates set to 1.0 on it as above, the max view read with
+``-max`` and the min view with ``-min``. Setup at the inputs and the latest
+clock to output are therefore read from the max view, and hold at the inputs
+and the earliest clock to output from the min view. The model's slack is moved
+from the clock pin to the register that the budgets count from, at its late
+arrival in setup checks and its early arrival in hold checks. A positive
+difference means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -593,44 +651,50 @@ model is optimistic.
      - tolerance (ps)
    * - setup at the inputs
      - 1,129
-     - +6.8 to +25.9
-     - +7.0 to +20.2
-     - +7.7 to +22.0
-     - -5 to +35
+     - -2.6 to +12.7
+     - -3.5 to +7.6
+     - -3.6 to +10.0
+     - -6 to +15
    * - hold at the inputs
      - 1,129
-     - +7.4 to +29.0
-     - +0.3 to +11.9
-     - +1.3 to +17.7
-     - -5 to +35
+     - -17.2 to +1.4
+     - -6.5 to +3.1
+     - -11.7 to +2.8
+     - -20 to +5
    * - latest clock to output
      - 183
-     - -13.1 to -2.9
-     - -12.2 to -7.2
-     - -14.0 to -5.9
-     - -20 to +5
+     - -0.1 to +2.6
+     - -0.8 to -0.2
+     - -0.6 to +0.7
+     - -3 to +5
    * - earliest clock to output
      - 183
-     - +5.5 to +14.0
-     - +7.5 to +11.4
-     - +6.9 to +13.2
-     - -5 to +35
+     - -2.1 to +0.2
+     - +0.2 to +0.8
+     - -0.5 to +0.6
+     - -5 to +3
+
+Each tolerance is the widest figure of the three corners with about 2 ps added,
+in whole ps. The
+sign-off drives every input from a ``BUFx2_ASAP7_75t_L``, whose edge of about
+50 ps slows the hold buffer behind the pin by up to 12.7 ps (``ref_data[42]``
+at the slow corner). The scalar setup arcs miss that delay, and the hold arcs
+are pessimistic by as much. The models of run signoff-k, read the same way,
+were optimistic by up to 27.2 ps in setup, 24.5 ps in hold, 21.9 ps in the
+latest and 36.2 ps in the earliest clock to output at the slow corner.
 
 The check of the views fails on any port outside its tolerance. Its bad-input
 test expects it to fail on the slow views offered as the fast ones, on a max
 view with 50 ps less setup at ``src_data[5]``, on a min view whose clock to
-output at ``src_ready`` is 150 ps late, and on the slow max view offered as the
-min view. The last gave +169.0 ps at ``src_ready``, the figure of the single
-view that run signoff-k failed on. The model is optimistic at the inputs
-because ``write_timing_model`` times the block without the 5% derates of the
-constraints, so it misses about a twentieth of the clock latency and of the
-input path. The largest setup differences are at ``map_ready``, whose path to
-the load enable of the map register is the longest input path, and at
-``ref_data[42]``. The largest hold differences, at the slow corner, are at
-``evt_data`` and ``scan_in``. Where the chip's setup or hold slack at a block
-input, or its hold slack at a block output, is less than the most optimistic
-figure of the table for that check and corner, that port must be timed flat
-with the block's netlist and parasitics.
+output at ``src_ready`` is 150 ps late, on the slow max view offered as the min
+view, and on the slow max view as ``write_timing_model`` writes it, without the
+derates. In run model-l the last was optimistic by up to 33.9 ps in setup at
+``ref_data[42]`` and 33.7 ps in the latest clock to output at ``ref_ready``, and
+1,311 port checks failed. Where the chip's setup or hold slack at a block input,
+or its slack at a block output, is less than the most optimistic figure of the
+table for that check and corner, that port must be timed flat with the block's
+netlist and parasitics. The sign-off command was not run on the views of run
+model-l, and they have not yet been read in a chip.
 
 Memory-release check
 --------------------

@@ -1,9 +1,9 @@
 #!/bin/sh
 # The model check must fail on the slow corner's views offered as the fast ones, the fault of views written
 # with both corners loaded, on a copy of the fast max view whose setup at src_data[5] is 50 ps short on
-# both edges, on a copy of the fast min view whose clock to output at src_ready is 150 ps late, and on the
+# both edges, on a copy of the fast min view whose clock to output at src_ready is 150 ps late, on the
 # slow max view offered as the slow min view, which gives the earliest change at src_ready from the latest
-# register.
+# register, and on a slow max view as write_timing_model writes it, without the derates.
 set -u
 database=${1:-build/smg/final.odb}
 handoff=${2:-build/smg/handoff}
@@ -50,6 +50,15 @@ for corner in fast slow; do
   }
 done
 
+rm -f "$work/smg_slow_plain.lib"
+CORNER=slow HANDOFF_DB=$database SPEF=$handoff/smg_slow.spef SDC=$handoff/smg_func.sdc PLAIN_LIB=$work/smg_slow_plain.lib \
+  BUILD_DIR=${BUILD_DIR:-build/smg} openroad -no_init -no_splash -exit tests/handoff/model_plain.tcl \
+  > "$work/plain_slow.log" 2>&1 && [ -s "$work/smg_slow_plain.lib" ] || {
+  tail -5 "$work/plain_slow.log"
+  echo "model_bad: FAIL, the max view without the derates could not be written"
+  exit 1
+}
+
 missing=0
 expect() {
   name=$1
@@ -79,6 +88,9 @@ expect late_output fast "$handoff/smg_fast.lib" "$work/smg_fast_min_late.lib" \
   "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
 expect max_as_min slow "$handoff/smg_slow.lib" "$handoff/smg_slow.lib" \
   "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL slow"
+expect without_derates slow "$work/smg_slow_plain.lib" "$handoff/smg_slow_min.lib" \
+  "model: .* setup: flat slack .* +[0-9.]* ps" "model: .* clock_to_output_max: flat slack .* +[0-9.]* ps" \
+  "model FAIL slow"
 
 if [ $missing -eq 0 ]; then
   echo "model_bad: PASS, every spoiled model fails as expected"

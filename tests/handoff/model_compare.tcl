@@ -4,13 +4,15 @@ set corner $::env(CORNER)
 set work $::env(WORK)
 
 # tolerances, least and most difference in ps
-# The model is timed without the SDC's derates, so it is optimistic at the inputs by about a twentieth of
-# the clock latency and the input path.
+# Each bound is the widest difference of run model-l over the three corners with about 2 ps added. The check
+# arcs are scalar and take no input edge. The edge of about 50 ps that the sign-off's BUFx2 gives an input
+# slows the hold buffer behind the pin by up to 12.7 ps, which the setup arcs miss and which leaves hold
+# up to 17.2 ps pessimistic. The clock to output reaches +2.6 and -2.1 ps, and hold +3.1 ps at cfg_din_valid.
 set tolerances {
-  setup {-5 35}
-  hold {-5 35}
-  clock_to_output_max {-20 5}
-  clock_to_output_min {-5 35}
+  setup {-6 15}
+  hold {-20 5}
+  clock_to_output_max {-3 5}
+  clock_to_output_min {-5 3}
 }
 
 # flat figures
@@ -71,6 +73,12 @@ link_design smg_wrapper
 # from the arrival at those pins.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# The models take a sharp clock edge. The chip drives the clock pins from its clock tree, not from the
+# sign-off's BUFx2, whose 128 ps edge would add up to 16 ps inside the block, so both sides get a BUFx16f.
+set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports {clk cfg_clk}]
+# The models carry the block's derates, so the chip must keep its own derates off the model's arcs.
+set_timing_derate -cell_delay -early 1.0 [get_cells u_smg]
+set_timing_derate -cell_delay -late 1.0 [get_cells u_smg]
 sta::worst_slack_cmd max
 foreach clock {clk cfg_clk} {
   set vertex [lindex [[get_pins u_smg/$clock] vertices] 0]

@@ -1,13 +1,15 @@
 source flow/load.tcl
 
 # flat timing of the block
-# The block is timed as sign-off times it, with the sign-off SDC of the functional mode.
+# The block is timed with the sign-off SDC of the functional mode.
 set corner $::env(CORNER)
 read_libraries $corner
 read_db $::env(HANDOFF_DB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the clock pins as the model check drives them
+set_driving_cell -lib_cell BUFx16f_ASAP7_75t_L -pin Y [get_ports {clk cfg_clk}]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
