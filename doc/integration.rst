@@ -5,8 +5,8 @@ Dunagiri-SMG is one flat hard block, ``smg``, placed once in the encoder chip
 between the pixel fetch and the eight encoder engines. This page gives what the
 chip must provide to place and time the block without the block's own flow, and
 what it can rely on. The ports and their behaviour are in the interface
-description. Every figure names the run that gave it, and run k is the build of
-the current flow.
+description. Every figure names the run that gave it. Run k built the block up to
+its detailed route, and run eco-m is the ECO stage of the current flow on it.
 
 Outline and pins
 ----------------
@@ -93,7 +93,7 @@ edge.
        of section 12, with chain 12's pair 1 um east of them
 
 The count of pins on each edge and layer is the same in the floorplan of run k
-and in the abstract that signoff-k checked.
+and in the abstract that release-c checked.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ and in the abstract that signoff-k checked.
      - 52
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry only its power
-grid. The abstract of signoff-k obstructs the whole block on every layer that the
+grid. The abstract of release-c obstructs the whole block on every layer that the
 block uses except M7. The chip's nets cross the block only on the reserved M7
 tracks.
 Every third M7 track is reserved, from the track at x = 0.016 um at a pitch of
@@ -138,7 +138,7 @@ The block's supply pins are ``VDD`` and ``VSS``, each 13 vertical M9 straps of
 1.6 um that run the core's height (y = 2.15 to 196.57 um) at a pitch of 10.8 um.
 The ``VSS`` straps are centered at x = 4.16 + 10.8k um and the ``VDD`` straps
 2.64 um east of them, at x = 6.80 + 10.8k um, for k = 0 to 12 (floorplan-k).
-The abstract of signoff-k has the same 13 shapes for each rail, all on M9. The
+The abstract of release-c has the same 13 shapes for each rail, all on M9. The
 grid's M8 straps carry no pins.
 
 The block's static drop is at most 3% of the supply on each rail, which the
@@ -149,13 +149,13 @@ rail below it. The bump centers are those listed in the block's sign-off
 configuration.
 
 On the workload at 1.1 GHz the block draws 56.8 mW at the typical corner, of
-which 30.9 mW is in the ten macros (run signoff-k). The macro power is the
+which 30.9 mW is in the ten macros (run release-c). The macro power is the
 kit views' own. Their clock pin alone gives about 3 mW a macro at 1.1 GHz
 (1.345 pJ an edge), which covers the 3 mW for each 256x64 and the 2 mW for each
 128x64 that the drop analysis assumes at full rate. All figures below are
 estimates, because the fakeram views are typical-only. The run with one point
 at each bump read the earlier routed block eco-h, whose drop with the pads was
-within 0.05% of that of signoff-k.
+within 0.05% of that of release-c.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ within 0.05% of that of signoff-k.
    * - nine points 2 um apart along the strap under each 16 um pad
      - 1.73%
      - 2.18%
-     - signoff-k
+     - release-c
    * - the same, on eco-h
      - 1.68%
      - 2.18%
@@ -481,7 +481,7 @@ Hand-off views
 ``make handoff`` builds the views of the routed block in ``build/smg/handoff``
 from the final database and its stream, and ``make check-handoff`` builds them
 and runs their checks. ``make signoff`` builds and checks them after the flow.
-The figures below are those of run signoff-k.
+The figures below are those of run release-c.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +515,7 @@ The figures below are those of run signoff-k.
 On M7 the obstruction is a set of strips between the reserved tracks. Each strip
 ends a wire width and a spacing from the wire of a reserved track, so a chip
 wire on any reserved track keeps its spacing to the block, and every M7 shape of
-the block lies inside a strip. The abstract of signoff-k leaves all 747
+the block lies inside a strip. The abstract of release-c leaves all 747
 reserved tracks free, and all 111 M7 shapes of the block lie inside the strips.
 The supply pins are the block's M9 straps, 13 for each rail.
 
@@ -625,9 +625,10 @@ clock to output and 9.9 ps in hold at ``cfg_din_valid`` at the slow corner.
 Comparison with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run model-l rebuilt the hand-off timing models on the database of run k with
-the corrected script and compared them, port by port, with flat timing of the
-same database in the functional mode, at each corner. Flat timing uses the
+The release run release-c rebuilt the hand-off timing models on the database of
+eco-m and compared them, port by port, with flat timing of the same database in
+the functional mode, at each corner. Run model-l, on the database of eco-k, gave
+the same figures. Flat timing uses the
 block's sign-off constraints with one change. ``clk`` and ``cfg_clk`` are
 driven from a ``BUFx16f_ASAP7_75t_L``, the block's own clock root buffer, as
 the chip's clock tree would drive them (an edge of about 20 ps). The model is
@@ -693,8 +694,8 @@ derates. In run model-l the last was optimistic by up to 33.9 ps in setup at
 1,311 port checks failed. Where the chip's setup or hold slack at a block input,
 or its slack at a block output, is less than the most optimistic figure of the
 table for that check and corner, that port must be timed flat with the block's
-netlist and parasitics. The sign-off command was not run on the views of run
-model-l, and they have not yet been read in a chip.
+netlist and parasitics. The sign-off command does not judge the models, and
+they have not yet been read in a chip.
 
 Memory-release check
 --------------------
@@ -713,7 +714,7 @@ The flow runs the check on the synthesized netlist before the floorplan, and
 It is run alone on the synthesized netlist with ``make check-release``, or on
 any netlist, LEF or Liberty file, such as the hand-off views, with
 ``tclsh flow/check_release.tcl FILE ...`` and ``FLOW_HOME`` set to the installed
-flow. In signoff-k the synthesized netlist and the final netlist each gave a
+flow. In release-c the synthesized netlist and the final netlist each gave a
 line such as the following.
 
 ::

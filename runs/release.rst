@@ -1,5 +1,5 @@
-Runs release-a and release-b: release 1.0
-=========================================
+Runs release-a to release-c: releases 1.0 and 1.1
+=================================================
 
 Each release run cloned the release candidate into a clean folder, linked its
 build folder to the cache of run k, and ran three commands in turn, on 8 flow
@@ -56,3 +56,45 @@ the nets with a non-default rule to the LEF's spacing rather than to that
 rule's. The fakeram timing and power figures rest on typical-only views and are
 estimates, and ASAP7 has no LVS deck, so LVS traced the GDS's wires to the
 cells' pins without extracting devices.
+
+Release 1.1 (release-c)
+-----------------------
+
+Release 1.1 is commit b5b0bcb. It adds the ECO stage's closing change of
+threshold (Runs eco-l and eco-m) and the timing models with the block's derates
+(Run model-l). The run cloned that commit into a clean folder inside the
+project's parent folder, so that the command compared the lock, linked its
+build folder to the cache that held run k up to route and eco-m and finish-m
+after it, and ran the default settings (8 flow threads, 4 sign-off jobs):
+
+.. code-block:: text
+
+   make signoff
+   make handoff
+   signoff run signoff/smg.toml --release
+
+``make signoff`` rebuilt no flow stage and wrote the three corners' timing models
+with the new script. Its scan shift simulation reused the simulation that
+signoff-m had built for the same netlist.
+
+.. code-block:: text
+
+   signoff: signoff      PASS  1358 s
+   signoff: model        PASS  113 s
+   (the other twelve steps PASS)
+   14 passed, 0 open, 0 failed
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (make signoff)
+   make handoff: nothing to run
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+The record check found all 16 figures within 2% of ``runs/signoff.csv`` of
+signoff-m. Setup reads +17.0 ps at SS and hold +7.0 ps at FF. The drop (1.73% VDD,
+2.18% VSS), the port skew (26.4 ps) and the power (56.8 mW, 30.9 mW in the
+macros) equal those of release-b. The model check gave the figures of run
+model-l at every corner, at most +12.7 ps optimistic in setup at ``ref_data[42]``
+and +3.1 ps in hold at the fast corner. The DRC deck ran on one draw of 60
+windows, as the command's note says, and the six extra draws of release 1.0 were
+not repeated on this GDS, whose layout differs from that of eco-k only in the
+threshold implants of five cells.

@@ -8,7 +8,7 @@ identical to the source. The block is one flat hard macro, `smg`, on ASAP7 with 
 (0.63 V, 100 C), under the memory release that withdraws the 256x128 SRAM: eight `fakeram_256x64` hold the
 reference validity bits and two `fakeregfile_128x64` the line buffer and the damage lists.
 
-![routed layout of run eco-k](runs/final.png)
+![routed layout of run eco-m](runs/final.png)
 
 The function, units, memories, clocks, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports, formats, ordering rules and register map in [the interface description](doc/interface.rst), what the
@@ -17,42 +17,42 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is signed off, and release 1.0 is commit 5f0dd69 ([the release note](doc/release.rst)). From a clean
-checkout of that commit, on the results of run k, `make signoff` passed all fourteen of its steps with
-`SIGNOFF PASS smg: 29 passed`, `make handoff` found every view current, and `signoff run signoff/smg.toml
---release` ended with `SIGNOFF PASS smg: 29 passed` ([the record](runs/release.rst)). The figures below are
-those of that database, recorded by run signoff-k in `runs/signoff.csv` ([its record](runs/signoff_k.rst)),
-unless a row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and
-the stages of the last whole build in [route_k.rst](runs/route_k.rst).
+The block is signed off, and release 1.1 is commit b5b0bcb ([the release note](doc/release.rst)). From a clean
+checkout of that commit, on the results of runs k and eco-m, `make signoff` passed all fourteen of its steps with
+`SIGNOFF PASS smg`, `make handoff` found every view current, and `signoff run signoff/smg.toml --release` ended
+with `SIGNOFF PASS smg: 29 passed` ([the record](runs/release.rst)). The figures below are those of
+that database, recorded by run signoff-m in `runs/signoff.csv` ([its record](runs/eco_threshold.rst)), unless a
+row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and the stages
+of the last whole build in [route_k.rst](runs/route_k.rst) and [eco_threshold.rst](runs/eco_threshold.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | signoff-k |
+| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | signoff-m |
 | `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [the sizing record](runs/lanes.rst) |
-| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | signoff-k, workload run |
+| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | signoff-m, workload run |
 | classification latency | at most 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`) |
 | validity read | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`) |
-| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | signoff-k |
+| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | signoff-m |
 | starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | place-k |
-| outline | 1.4 tall to 1 wide | 1.398 | signoff-k |
+| outline | 1.4 tall to 1 wide | 1.398 | signoff-m |
 | scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | place-k |
-| SLVT share | at most 32% | 0.4% | eco-k |
-| setup at SS | no negative slack | +5.0 ps | signoff-k |
-| hold at FF | no negative slack | +7.0 ps | signoff-k |
-| port skew | at most 45.45 ps | 26.4 ps | signoff-k |
-| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | signoff-k |
-| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | signoff-k |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-k |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | signoff-k |
+| SLVT share | at most 32% | 0.4% | eco-m |
+| setup at SS | no negative slack | +17.0 ps | signoff-m |
+| hold at FF | no negative slack | +7.0 ps | signoff-m |
+| port skew | at most 45.45 ps | 26.4 ps | signoff-m |
+| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | signoff-m |
+| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | signoff-m |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-m |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | signoff-m |
 
 Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate, and the power,
 macro power and drop figures on that view's power, so all of them are estimates.
 
-The team keeps margins beyond the limits. Hold (7.0 ps against an aim of 5 ps), the drop (at most 2.7%) and the
-port skew meet them. Setup does not: the path from `u_stream_in.count[1][1]` to `u_dta.exact_1` keeps 5.0 ps
-against an aim of 10 ps, since the ECO stage can only size, swap pins and change threshold on a routed block.
-With one feed point a bump, in place of the 16 um pads, the VSS drop reads 3.66% on eco-h (run ir-h2-sparse),
-which the integration notes give.
+The team keeps margins beyond the limits. Setup (+17.0 ps against an aim of 10 ps), hold (+7.0 ps against 5 ps),
+the drop (at most 2.7%) and the port skew meet them. Setup reached its aim only in the ECO stage's closing
+change of threshold, which swapped five cells on the path from `u_stream_in.count[1][1]` to `u_dta.exact_1` to
+SLVT after the route ([the record](runs/eco_threshold.rst)). With one feed point a bump, in place of the 16 um
+pads, the VSS drop reads 3.66% on eco-h (run ir-h2-sparse), which the integration notes give.
 
 Four mutants survive, two of the 30 and two of the 20 in control. Each changes behaviour only where no
 specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
@@ -74,7 +74,7 @@ commit. CI runs the coverage check on every landing.
 `make handoff` builds the views of the routed block in `build/smg/handoff` from the final database, and
 `make check-handoff` also checks them. `make signoff` builds and checks them after the flow. The views are the
 GDS, the LEF abstract with every reserved M7 track left free, a max and a min Liberty timing model for each
-corner written in a session of its own, the netlist with and without physical cells, the parasitics for each corner and the SDC
+corner written in a session of its own and corrected for the block's derates, the netlist with and without physical cells, the parasitics for each corner and the SDC
 of each mode. The integration notes describe each and its use. The memory-release check (`make
 check-release`), which fails on any instance or view of the withdrawn `fakeram_256x128`, is a deliverable too.
 It runs before every floorplan, and `tests/check_release_bad.sh` shows it failing on a bad input.
@@ -114,7 +114,9 @@ stage moves any register that the tree builder left on a branch net to the neare
 stage summary from placement on counts what is left of both. The ECO stage (`flow/eco.tcl`) repairs the routed
 block on its extracted parasitics and routes again only the nets that it changed. It sizes up or splits the
 drivers of nets over the slew limit, sizes cells for setup and inserts hold buffers, which may be the kit's delay
-cells. The kept wires give up their non-default rules for that route ([the record](runs/eco_route.rst)).
+cells. The kept wires give up their non-default rules for that route ([the record](runs/eco_route.rst)). After
+the route and a new extraction it changes the threshold flavor of cells that are still under its setup margin,
+which moves no wire ([the record](runs/eco_threshold.rst)).
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and the ORFS ASAP7 platform under `$FLOW_HOME`. The
