@@ -80,5 +80,5 @@ setup, hold, drop and port skew are met. These remain:
   integration notes gives must be timed flat. The models have not been read in
   a chip.
 - The DRC deck checks a sample of 60 of the die's 300 windows in each run. The
-  release run and any extra draws listed in the run record passed, and some
-  windows may still be unchecked.
+  release run and six more draws on the release GDS passed, and some windows
+  may still be unchecked.

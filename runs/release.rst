@@ -95,6 +95,8 @@ signoff-m. Setup reads +17.0 ps at SS and hold +7.0 ps at FF. The drop (1.73% VD
 macros) equal those of release-b. The model check gave the figures of run
 model-l at every corner, at most +12.7 ps optimistic in setup at ``ref_data[42]``
 and +3.1 ps in hold at the fast corner. The DRC deck ran on one draw of 60
-windows, as the command's note says, and the six extra draws of release 1.0 were
-not repeated on this GDS, whose layout differs from that of eco-k only in the
-threshold implants of five cells.
+windows, as the command's note says. Six more draws on the release GDS,
+``signoff run signoff/smg.toml --only drc --seed N`` for N from 2 to 7, each
+with its own output folder, all passed (``PASS  drc  3 of 3 items passed``, 456
+to 491 s). Each such run ends ``SIGNOFF PARTIAL`` because it runs one check
+only. The draws are random, so some windows may still be unchecked.
