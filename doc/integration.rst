@@ -547,35 +547,53 @@ session's own timing after ``write_timing_model`` lacked the port loads until
 the parasitics were read again, so they are read again before the block is
 timed.
 
-Derates
-~~~~~~~
+Derates, input edges and output loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` times the block without the 5% derates of the
-constraints (10% on the memories). The session then times the block flat with
-and without the derates, and every arc gets the difference, for the rising and
-the falling input or output separately.
+constraints (10% on the memories), with a sharp edge at every input and with
+each output's load lumped at its output buffer. The session then times the block
+flat, and every arc is corrected from that timing, for the rising and the
+falling input or output separately.
 
-- Each setup constraint is raised by the loss of required time at its input that
-  the derates cause, and each hold constraint by the rise of its hold required
-  time. The required time is the slack with the arrival at the port taken out.
-  The slack alone would also count the derate of the reference register's clock
-  latency, from which the input delay counts, and at the chip that derate
-  belongs to the chip's own launching register.
-- Each clock-to-output table is moved so that at the constraints' 4 fF, with the
-  pin's own capacitance, it gives the latest flat arrival with the derates. In
-  run model-l the derates added 14.9 to 30.0 ps at the slow corner. The move
-  also takes in what the lumped load of the table misses on a long output wire,
-  up to 8.6 ps at ``cfg_dout[2]``.
-- The transition tables and the clock tree latency stay as written. The chip
-  reads the latency only in clock tree synthesis, which balances delays without
-  derates, and in latency reports, and no check uses it with propagated clocks.
+- Each setup constraint is a table on the input's own transition, at 5, 10, 20,
+  40, 80 and 160 ps. Each entry is the written constraint raised by the loss of
+  required time at the input that the derates and that edge cause together. A
+  slower edge slows the hold buffer behind the pin: in run model-o the slowest
+  edge raised setup by 9.8 to 61.1 ps over the sharpest at the slow corner. The
+  required time is the slack with the arrival at the port taken out. The slack
+  alone would also count the derate of the reference register's clock latency,
+  from which the input delay counts, and at the chip that derate belongs to the
+  chip's own launching register.
+- Each hold constraint stays scalar, raised by the rise of its hold required
+  time that the derates cause, with a sharp edge. That is the largest hold that
+  any edge needs, so the hold checks are pessimistic for a slower edge. As
+  tables on the edge, which the chip reads at the model's lumped pin
+  capacitance, they were optimistic by up to 14.9 ps at ``cfg_din_valid`` and
+  by more than 3 ps at 1,102 of the 1,129 inputs at the slow corner (run model-n).
+- Each clock-to-output table and each output transition table holds the flat
+  figures at external loads of 0, 2, 4, 8, 16, 32 and 64 fF, indexed by that
+  load with the pin's own capacitance, which the chip adds to the net: the
+  latest arrival with the derates and the largest transition in the max view,
+  the earliest arrival and the smallest transition in the min view. The
+  parasitics are read again at each load, since OpenSTA's reduced networks keep
+  the load that they were made with. At 4 fF the derates added 14.9 to 30.0 ps
+  at the slow corner (run model-o). At 64 fF the flat arrival was 25.1 to
+  163.2 ps later than the written table, most at ``cfg_dout[2]``, whose output
+  buffer drives a long wire, and the flat transition up to 631.1 ps larger.
+- Every output pin gets the kit's ``max_transition`` of 320 ps, so that the chip
+  sees an output that it loads past that. At the slow corner every output
+  reaches it below 64 fF, and ``cfg_dout[0]`` to ``cfg_dout[2]`` at about 8.5 to
+  11 fF (the max view of run model-o): the chip must keep their loads below that
+  or buffer them next to the pins.
+- The clock tree latency stays as written. The chip reads it only in clock tree
+  synthesis, which balances delays without derates, and in latency reports, and
+  no check uses it with propagated clocks.
 
 No port path passes a macro, so the memories' derate does not enter the
-models. The tables are exact at a 4 fF load. At a larger load the derate of the
-output buffer's added delay is missing, at most 2.1 ps at 20 fF and 11.2 ps at
-92 fF at the slow corner (``scan_out``). The script stops on any arc, table or
-number that it cannot read and on any constrained port whose arcs it has not
-corrected.
+models. The script stops on any arc, table or number that it cannot read, on any
+constrained port whose arcs it has not corrected, and when the load sweep gives
+an output another arrival at 4 fF than the first timing of the session.
 
 Min view
 ~~~~~~~~
@@ -586,10 +604,10 @@ At ``src_ready``, ``ref_ready``, ``evt_ready`` and ``map_valid`` an AND joins
 the ready register with the retimed core reset (``u_core_retime.reset_out``),
 so the earliest change comes much sooner than the latest. The same session
 therefore also writes a min view. It is the max view with the library named
-``smg_CORNER_min`` and with each clock-to-output table moved to give the
-earliest flat arrival with the derates at the same load. In run model-l the min
-view lies up to 235.6 ps below the max view at ``src_ready`` at the slow corner,
-123.5 ps at the fast corner and 164.5 ps at the typical corner. Its input arcs
+``smg_CORNER_min`` and with each clock-to-output table giving the
+earliest flat arrival with the derates at each load. In run model-o the min
+view lies up to 235.6 ps below the max view at ``src_ready`` at 4 fF at the
+slow corner, 123.5 ps at the fast corner and 164.5 ps at the typical corner. Its input arcs
 and clock tree latency are those of the max view, so the min view is a complete
 library with the same cell and pins.
 
@@ -615,28 +633,30 @@ The chip must time the models with propagated clocks. With an ideal clock,
 OpenSTA takes the latency at the block's clock pin for that of the block's
 registers and subtracts the model's clock tree latency from every check.
 
-The arcs assume a sharp edge at the clock pins and at the inputs, since the
-check arcs and the clock tree inside the model take no input transition. The
-chip must drive ``clk`` and ``cfg_clk`` from its clock tree. With the clock
-pins driven from a ``BUFx2_ASAP7_75t_L``, whose edge there is 128 ps at the slow
-corner, the models of run model-l were optimistic by up to 16.2 ps in the latest
-clock to output and 9.9 ps in hold at ``cfg_din_valid`` at the slow corner.
+The clock tree inside the model and the hold checks take no input transition,
+so they assume a sharp edge at the clock pins and at the inputs. The chip must
+drive ``clk`` and ``cfg_clk`` from its clock tree. With the clock pins driven
+from a ``BUFx2_ASAP7_75t_L``, whose edge there is 128 ps at the slow corner, the
+models of run model-l were optimistic by up to 16.2 ps in the latest clock to
+output and 9.9 ps in hold at ``cfg_din_valid`` at the slow corner.
 
 Comparison with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run release-c rebuilt the hand-off timing models on the database of
-eco-m and compared them, port by port, with flat timing of the same database in
-the functional mode, at each corner. Run model-l, on the database of eco-k, gave
-the same figures. Flat timing uses the
-block's sign-off constraints with one change. ``clk`` and ``cfg_clk`` are
-driven from a ``BUFx16f_ASAP7_75t_L``, the block's own clock root buffer, as
-the chip's clock tree would drive them (an edge of about 20 ps). The model is
-the only cell of a netlist with the block's ports, timed with the same
-constraints, with the derates set to 1.0 on it as above, the max view read with
-``-max`` and the min view with ``-min``. Setup at the inputs and the latest
-clock to output are therefore read from the max view, and hold at the inputs
-and the earliest clock to output from the min view. The model's slack is moved
+Run model-o rebuilt the hand-off timing models on the database of eco-m and
+compared them, port by port, with flat timing of the same database in the
+functional mode, at each corner. Flat timing uses the block's sign-off
+constraints with one change. ``clk`` and ``cfg_clk`` are driven from a
+``BUFx16f_ASAP7_75t_L``, the block's own clock root buffer, as the chip's clock
+tree would drive them (an edge of about 20 ps). The inputs keep the sign-off's
+``BUFx2_ASAP7_75t_L``, an edge of about 50 ps. The model is the only cell of a
+netlist with the block's ports, timed with the same constraints, with the
+derates set to 1.0 on it as above, the max view read with ``-max`` and the min
+view with ``-min``. Setup at the inputs and the latest clock to output are
+therefore read from the max view, and hold at the inputs and the earliest clock
+to output from the min view. The outputs are compared at the constraints' 4 fF
+and again at 40 fF, which the tables interpolate between 32 and 64 fF; flat
+timing reads the parasitics again for that load. The model's slack is moved
 from the clock pin to the register that the budgets count from, at its late
 arrival in setup checks and its early arrival in hold checks. A positive
 difference means that the model is optimistic.
@@ -652,50 +672,72 @@ difference means that the model is optimistic.
      - tolerance (ps)
    * - setup at the inputs
      - 1,129
-     - -2.6 to +12.7
-     - -3.5 to +7.6
-     - -3.6 to +10.0
-     - -6 to +15
+     - -14.4 to +0.4
+     - -10.2 to +0.8
+     - -12.9 to +0.8
+     - -16 to +3
    * - hold at the inputs
      - 1,129
      - -17.2 to +1.4
      - -6.5 to +3.1
      - -11.7 to +2.8
      - -20 to +5
-   * - latest clock to output
+   * - latest clock to output, 4 fF
      - 183
      - -0.1 to +2.6
      - -0.8 to -0.2
      - -0.6 to +0.7
      - -3 to +5
-   * - earliest clock to output
+   * - earliest clock to output, 4 fF
      - 183
      - -2.1 to +0.2
      - +0.2 to +0.8
      - -0.5 to +0.6
      - -5 to +3
+   * - latest clock to output, 40 fF
+     - 183
+     - -1.0 to +3.7
+     - -1.8 to +0.9
+     - -1.5 to +1.8
+     - -4 to +6
+   * - earliest clock to output, 40 fF
+     - 183
+     - -3.2 to +1.1
+     - -0.9 to +1.9
+     - -1.6 to +1.6
+     - -5 to +4
 
 Each tolerance is the widest figure of the three corners with about 2 ps added,
-in whole ps. The
-sign-off drives every input from a ``BUFx2_ASAP7_75t_L``, whose edge of about
-50 ps slows the hold buffer behind the pin by up to 12.7 ps (``ref_data[42]``
-at the slow corner). The scalar setup arcs miss that delay, and the hold arcs
-are pessimistic by as much. The models of run signoff-k, read the same way,
-were optimistic by up to 27.2 ps in setup, 24.5 ps in hold, 21.9 ps in the
-latest and 36.2 ps in the earliest clock to output at the slow corner.
+in whole ps. Setup is pessimistic by up to 14.4 ps at ``cfg_din_valid`` and
+8.5 ps at ``cfg_din[7]``, whose long wires inside the block make the chip's edge
+at the model's lumped pin capacitance slower than the edge that the wire sees,
+and by at most 3.5 ps at the inputs of ``clk``. Hold is pessimistic by up to
+17.2 ps at ``ref_data[42]``, since the scalar hold takes a sharp edge.
+
+The models of release 1.1 (release-c) gave the same figures at the inputs as
+run model-l, optimistic in setup by up to 12.7 ps at ``ref_data[42]``, since
+their scalar setup arcs took a sharp edge. Read against the flat timing of run
+model-o at 40 fF, they were optimistic in the latest clock to output by up to
+73.8 ps at the slow, 96.0 ps at the fast and 87.5 ps at the typical corner, all
+at ``cfg_dout[2]``, and pessimistic in the earliest clock to output by up to
+85.5 ps, since their tables were moved at 4 fF only and kept the lumped slope
+of ``write_timing_model``. They are replaced. The models of run signoff-k, read
+at 4 fF, were optimistic by up to 27.2 ps in setup, 24.5 ps in hold, 21.9 ps in
+the latest and 36.2 ps in the earliest clock to output at the slow corner.
 
 The check of the views fails on any port outside its tolerance. Its bad-input
 test expects it to fail on the slow views offered as the fast ones, on a max
 view with 50 ps less setup at ``src_data[5]``, on a min view whose clock to
-output at ``src_ready`` is 150 ps late, on the slow max view offered as the min
-view, and on the slow max view as ``write_timing_model`` writes it, without the
-derates. In run model-l the last was optimistic by up to 33.9 ps in setup at
-``ref_data[42]`` and 33.7 ps in the latest clock to output at ``ref_ready``, and
-1,311 port checks failed. Where the chip's setup or hold slack at a block input,
-or its slack at a block output, is less than the most optimistic figure of the
-table for that check and corner, that port must be timed flat with the block's
-netlist and parasitics. The sign-off command does not judge the models, and
-they have not yet been read in a chip.
+output at ``src_ready`` is 150 ps late (at both loads), on the slow max view
+offered as the min view, on the slow max view as ``write_timing_model`` writes
+it, without the derates, on a slow max view whose setup tables are held at their
+sharpest edge, where ``ref_data[42]`` is the worst of 1,128 misses, and on a slow
+max view whose clock-to-output tables are held at their 4 fF value, which passes
+at 4 fF and fails at all 183 outputs at 40 fF. Where the chip's setup or hold
+slack at a block input, or its slack at a block output, is less than the most
+optimistic figure of the table for that check and corner, that port must be
+timed flat with the block's netlist and parasitics. The sign-off command does
+not judge the models, and they have not yet been read in a chip.
 
 Memory-release check
 --------------------

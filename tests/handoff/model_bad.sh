@@ -3,7 +3,9 @@
 # with both corners loaded, on a copy of the fast max view whose setup at src_data[5] is 50 ps short on
 # both edges, on a copy of the fast min view whose clock to output at src_ready is 150 ps late, on the
 # slow max view offered as the slow min view, which gives the earliest change at src_ready from the latest
-# register, and on a slow max view as write_timing_model writes it, without the derates.
+# register, on a slow max view as write_timing_model writes it, without the derates, on a slow max view
+# whose setup tables are held at their sharpest edge, as scalar checks would be, and on a slow max view whose
+# clock-to-output tables are held at their value for the SDC's load.
 set -u
 database=${1:-build/smg/final.odb}
 handoff=${2:-build/smg/handoff}
@@ -13,7 +15,14 @@ mkdir -p "$work"
 awk '
   /pin\("src_data\[5\]"\)/ { pin = 1 }
   pin && /timing_type : setup_rising/ { setup = 1 }
-  pin && setup && /values\("/ { match($0, /-?[0-9.]+/); value = substr($0, RSTART, RLENGTH); sub(value, value - 50); if (++moved == 2) pin = 0 }
+  pin && setup && /values\("/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[i] - 50)
+    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+    if (++moved == 2) pin = 0
+  }
   { print }
 ' "$handoff/smg_fast.lib" > "$work/smg_fast_short.lib"
 if cmp -s "$handoff/smg_fast.lib" "$work/smg_fast_short.lib"; then
@@ -37,6 +46,42 @@ awk '
 ' "$handoff/smg_fast_min.lib" > "$work/smg_fast_min_late.lib"
 if cmp -s "$handoff/smg_fast_min.lib" "$work/smg_fast_min_late.lib"; then
   echo "model_bad: FAIL, the spoiled copy of the min view could not be made"
+  exit 1
+fi
+
+# every setup table of the slow max view held at its sharpest edge, as a scalar check would be
+awk '
+  /timing_type : / { setup = /setup_rising/ }
+  setup && /values\("/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[1])
+    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+  }
+  { print }
+' "$handoff/smg_slow.lib" > "$work/smg_slow_sharp.lib"
+if cmp -s "$handoff/smg_slow.lib" "$work/smg_slow_sharp.lib"; then
+  echo "model_bad: FAIL, the copy of the max view with sharp-edge setup could not be made"
+  exit 1
+fi
+
+# every clock-to-output table of the slow max view held at its value for the SDC's load of 4 fF, the third
+# load of the tables, so that only the check at the second load can see it
+awk '
+  /cell_(rise|fall)\(/ { table = 1 }
+  table && /values\("/ {
+    match($0, /"[^"]*"/)
+    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+    text = ""
+    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[3])
+    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+    table = 0
+  }
+  { print }
+' "$handoff/smg_slow.lib" > "$work/smg_slow_unloaded.lib"
+if cmp -s "$handoff/smg_slow.lib" "$work/smg_slow_unloaded.lib"; then
+  echo "model_bad: FAIL, the copy of the max view with unloaded outputs could not be made"
   exit 1
 fi
 
@@ -85,12 +130,18 @@ expect slow_as_fast fast "$handoff/smg_slow.lib" "$handoff/smg_slow_min.lib" \
 expect short_setup fast "$work/smg_fast_short.lib" "$handoff/smg_fast_min.lib" \
   "model: src_data\[5\] setup: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
 expect late_output fast "$handoff/smg_fast.lib" "$work/smg_fast_min_late.lib" \
-  "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL fast: 1 port checks"
+  "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" \
+  "model: src_ready clock_to_output_min_40fF: flat slack .* +[0-9.]* ps" "model FAIL fast: 2 port checks"
 expect max_as_min slow "$handoff/smg_slow.lib" "$handoff/smg_slow.lib" \
   "model: src_ready clock_to_output_min: flat slack .* +[0-9.]* ps" "model FAIL slow"
 expect without_derates slow "$work/smg_slow_plain.lib" "$handoff/smg_slow_min.lib" \
   "model: .* setup: flat slack .* +[0-9.]* ps" "model: .* clock_to_output_max: flat slack .* +[0-9.]* ps" \
   "model FAIL slow"
+
+expect sharp_setup slow "$work/smg_slow_sharp.lib" "$handoff/smg_slow_min.lib" \
+  "model: slow *setup .*ref_data\[42\]$" "model: .* setup: flat slack .* +[0-9.]* ps" "model FAIL slow"
+expect unloaded slow "$work/smg_slow_unloaded.lib" "$handoff/smg_slow_min.lib" \
+  "model: .* clock_to_output_max_40fF: flat slack .* +[0-9.]* ps" "model FAIL slow: 183 port checks"
 
 if [ $missing -eq 0 ]; then
   echo "model_bad: PASS, every spoiled model fails as expected"

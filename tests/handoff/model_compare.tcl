@@ -4,25 +4,34 @@ set corner $::env(CORNER)
 set work $::env(WORK)
 
 # tolerances, least and most difference in ps
-# Each bound is the widest difference of run model-l over the three corners with about 2 ps added. The check
-# arcs are scalar and take no input edge. The edge of about 50 ps that the sign-off's BUFx2 gives an input
-# slows the hold buffer behind the pin by up to 12.7 ps, which the setup arcs miss and which leaves hold
-# up to 17.2 ps pessimistic. The clock to output reaches +2.6 and -2.1 ps, and hold +3.1 ps at cfg_din_valid.
+# Each bound is the widest difference of run model-o over the three corners with about 2 ps added. The setup
+# checks are tables on the input's edge, which the model reads at its lumped pin capacitance. On the long
+# wires of cfg_din_valid and cfg_din[7] that edge is slower than the one that the block's wire sees, which
+# makes setup up to 14.4 ps pessimistic. The hold checks are scalar at a sharp edge, and the edge of about
+# 50 ps that the sign-off's BUFx2 gives an input leaves them up to 17.2 ps pessimistic. The clock to output
+# reaches +2.6 and -2.1 ps at the SDC's 4 fF, and +3.7 and -3.2 ps at the second load, which the tables
+# interpolate between 32 and 64 fF. Hold reaches +3.1 ps at cfg_din_valid.
 set tolerances {
-  setup {-6 15}
+  setup {-16 3}
   hold {-20 5}
   clock_to_output_max {-3 5}
   clock_to_output_min {-5 3}
+  clock_to_output_max_40fF {-4 6}
+  clock_to_output_min_40fF {-5 4}
 }
+# the second load of the outputs in fF, which lies between the loads of the model's tables
+set heavy_load 40
 
 # flat figures
 set references {}
 set flat {}
+set heavy {}
 set channel [open $::env(FLAT_TABLE)]
 while {[gets $channel line] >= 0} {
   switch -- [lindex $line 0] {
     reference { dict set references [lindex $line 1] [lrange $line 2 3] }
     port { dict set flat [lindex $line 1] [lrange $line 2 5] }
+    heavy { dict set heavy [lindex $line 1] [lrange $line 2 5] }
     default { error "model: unparsed line in $::env(FLAT_TABLE): $line" }
   }
 }
@@ -96,65 +105,77 @@ foreach clock {clk cfg_clk} {
 set rows {}
 set misses {}
 set skipped {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {clk cfg_clk}} {
-    continue
-  }
-  if {![dict exists $flat $name]} {
-    lappend misses "$name has no flat figure"
-    continue
-  }
-  lassign [dict get $flat $name] direction state flat_setup flat_hold
-  if {$state ne "timed"} {
-    lappend untimed($state) $name
-    continue
-  }
-  set from [expr {$direction eq "input" ? "-from" : "-to"}]
-  foreach side {max min} check {setup hold} flat_slack [list $flat_setup $flat_hold] {
-    set path [find_timing_paths $from $port -path_delay $side]
-    if {$path eq "" && $flat_slack eq "INF"} {
+proc compare_ports {flat ports suffix} {
+  global rows misses skipped untimed tolerances late pin_late early pin_early
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {$name in {clk cfg_clk}} {
       continue
     }
-    if {$path eq "" || $flat_slack eq "INF"} {
-      set model_text [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
-      lappend misses "$name $check: flat slack $flat_slack, model slack $model_text"
+    if {![dict exists $flat $name]} {
+      lappend misses "$name has no flat figure$suffix"
       continue
     }
-    set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
-    # The resets are bounded by set_max_delay, which counts from no clock.
-    if {$clock in {"" NULL}} {
-      lappend skipped "$name $check"
+    lassign [dict get $flat $name] direction state flat_setup flat_hold
+    if {$state ne "timed"} {
+      if {$suffix eq ""} {
+        lappend untimed($state) $name
+      }
       continue
     }
-    set clock [get_full_name $clock]
-    if {$check eq "setup"} {
-      set shift [expr {$late($clock) - $pin_late($clock)}]
-    } else {
-      set shift [expr {$early($clock) - $pin_early($clock)}]
-    }
-    set sign [expr {($direction eq "input") == ($check eq "setup") ? -1 : 1}]
-    set model_slack [expr {[get_property $path slack] + $sign * $shift}]
-    set difference [expr {$model_slack - $flat_slack}]
-    set kind [expr {$direction eq "input" ? "$check" : ($check eq "setup" ? "clock_to_output_max" : "clock_to_output_min")}]
-    lappend rows [list $name $clock $kind $flat_slack $model_slack $difference]
-    lassign [dict get $tolerances $kind] least most
-    if {$difference < $least || $difference > $most} {
-      lappend misses [format "%s %s: flat slack %.1f ps, model %.1f ps, %+.1f ps" $name $kind $flat_slack $model_slack $difference]
+    set from [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} check {setup hold} flat_slack [list $flat_setup $flat_hold] {
+      set path [find_timing_paths $from $port -path_delay $side]
+      if {$path eq "" && $flat_slack eq "INF"} {
+        continue
+      }
+      if {$path eq "" || $flat_slack eq "INF"} {
+        set model_text [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        lappend misses "$name $check$suffix: flat slack $flat_slack, model slack $model_text"
+        continue
+      }
+      set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+      # The resets are bounded by set_max_delay, which counts from no clock.
+      if {$clock in {"" NULL}} {
+        lappend skipped "$name $check"
+        continue
+      }
+      set clock [get_full_name $clock]
+      if {$check eq "setup"} {
+        set shift [expr {$late($clock) - $pin_late($clock)}]
+      } else {
+        set shift [expr {$early($clock) - $pin_early($clock)}]
+      }
+      set sign [expr {($direction eq "input") == ($check eq "setup") ? -1 : 1}]
+      set model_slack [expr {[get_property $path slack] + $sign * $shift}]
+      set difference [expr {$model_slack - $flat_slack}]
+      set kind [expr {$direction eq "input" ? "$check" : ($check eq "setup" ? "clock_to_output_max" : "clock_to_output_min")}]
+      append kind $suffix
+      lappend rows [list $name $clock $kind $flat_slack $model_slack $difference]
+      lassign [dict get $tolerances $kind] least most
+      if {$difference < $least || $difference > $most} {
+        lappend misses [format "%s %s: flat slack %.1f ps, model %.1f ps, %+.1f ps" $name $kind $flat_slack $model_slack $difference]
+      }
     }
   }
 }
+compare_ports $flat [get_ports *] ""
+# The outputs again at the second load, on both sides. The wrapper has no parasitics, so the load needs
+# no new timing of its own.
+set outputs [get_ports -filter "direction == output" *]
+set_load $heavy_load $outputs
+compare_ports $heavy $outputs _${heavy_load}fF
 
 set channel [open [file join $work model_$corner.txt] w]
-puts $channel [format "%-24s %-8s %-20s %10s %10s %10s" port clock check flat_ps model_ps difference]
+puts $channel [format "%-24s %-8s %-24s %10s %10s %10s" port clock check flat_ps model_ps difference]
 foreach row $rows {
-  puts $channel [format "%-24s %-8s %-20s %10.1f %10.1f %+10.1f" {*}$row]
+  puts $channel [format "%-24s %-8s %-24s %10.1f %10.1f %+10.1f" {*}$row]
 }
 close $channel
 
 # worst difference of each kind
-puts [format "model: %-8s %-20s %6s %10s %10s %12s  %s" corner check ports most_ps least_ps tolerance_ps "worst port"]
-foreach kind {setup hold clock_to_output_max clock_to_output_min} {
+puts [format "model: %-8s %-24s %6s %10s %10s %12s  %s" corner check ports most_ps least_ps tolerance_ps "worst port"]
+foreach kind [dict keys $tolerances] {
   set picked [lsearch -all -inline -index 2 $rows $kind]
   if {[llength $picked] == 0} {
     lappend misses "no port has a $kind figure"
@@ -162,7 +183,7 @@ foreach kind {setup hold clock_to_output_max clock_to_output_min} {
   }
   set sorted [lsort -real -index 5 $picked]
   set worst [expr {abs([lindex $sorted 0 5]) > abs([lindex $sorted end 5]) ? [lindex $sorted 0] : [lindex $sorted end]}]
-  puts [format "model: %-8s %-20s %6d %+10.1f %+10.1f %12s  %s" $corner $kind [llength $picked] \
+  puts [format "model: %-8s %-24s %6d %+10.1f %+10.1f %12s  %s" $corner $kind [llength $picked] \
     [lindex $sorted end 5] [lindex $sorted 0 5] [join [dict get $tolerances $kind] ..] [lindex $worst 0]]
 }
 foreach state {constant unconnected} {

@@ -35,5 +35,21 @@ foreach port [get_ports *] {
   puts $channel [list port $name [get_property $port direction] $state \
     [get_property $port slack_max] [get_property $port slack_min]]
 }
+# the outputs again at the compare's second load
+# The reduced parasitics keep the load that they were made with, so they are read again after the change.
+set heavy_load 40
+set outputs [get_ports -filter "direction == output" *]
+set_load $heavy_load $outputs
+read_spef $::env(SPEF)
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach port $outputs {
+  set name [get_full_name $port]
+  set state timed
+  if {[[[$block findBTerm $name] getNet] getITermCount] == 0} {
+    set state unconnected
+  }
+  puts $channel [list heavy $name output $state [get_property $port slack_max] [get_property $port slack_min]]
+}
 close $channel
 file rename -force $::env(FLAT_TABLE).part $::env(FLAT_TABLE)

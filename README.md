@@ -74,7 +74,9 @@ commit. CI runs the coverage check on every landing.
 `make handoff` builds the views of the routed block in `build/smg/handoff` from the final database, and
 `make check-handoff` also checks them. `make signoff` builds and checks them after the flow. The views are the
 GDS, the LEF abstract with every reserved M7 track left free, a max and a min Liberty timing model for each
-corner written in a session of its own and corrected for the block's derates, the netlist with and without physical cells, the parasitics for each corner and the SDC
+corner written in a session of its own, corrected for the block's derates, with setup checks on the input's edge and
+clock-to-output tables from flat timing at seven loads, the netlist with and without physical cells, the parasitics
+for each corner and the SDC
 of each mode. The integration notes describe each and its use. The memory-release check (`make
 check-release`), which fails on any instance or view of the withdrawn `fakeram_256x128`, is a deliverable too.
 It runs before every floorplan, and `tests/check_release_bad.sh` shows it failing on a bad input.
