@@ -7,6 +7,9 @@ chip must provide to place and time the block without the block's own flow, and
 what it can rely on. The ports and their behaviour are in the interface
 description. Every figure names the run that gave it. Run k built the block up to
 its detailed route, and run eco-m is the ECO stage of the current flow on it.
+Release 1.2 (run release-d) ships that database with the timing models of run
+model-o; its other views are those of release 1.1 (run release-c), which the
+figures below name where that run checked them.
 
 Outline and pins
 ----------------

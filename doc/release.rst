@@ -1,13 +1,13 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of ``smg`` is commit b5b0bcb. Its routed database is that of run
-eco-m (run record Runs eco-l and eco-m), the ECO stage of the current flow on
-the route of run k. From a clean checkout of that commit, with the build folder
-holding those results, ``make signoff`` rebuilt no flow stage, wrote the timing
-models again and passed all fourteen of its steps, ``make handoff`` found every
-view current, and ``signoff run signoff/smg.toml --release`` ended with the
-verdict below (run release-c, in the run record Runs release-a to release-c).
+Release 1.2 of ``smg`` is commit 8f4963d. Its routed database is that of run
+eco-m (run record Runs eco-l and eco-m), as in release 1.1; only the timing
+models changed. From a clean checkout of that commit, with the build folder
+holding those results, ``make signoff`` rebuilt no flow stage and passed all
+fourteen of its steps, ``make handoff`` found every view current, and
+``signoff run signoff/smg.toml --release`` ended with the verdict below (run
+release-d, in the run record Runs release-a to release-d).
 
 .. code-block:: text
 
@@ -19,18 +19,24 @@ at the slow, fast and typical corners, the netlist with and without physical
 cells, SPEF and the SDC of each mode), the memory-release check
 (``make check-release``), the integration notes and the run records.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-- The ECO stage ends with a change of threshold on the extracted route, which
-  swapped five cells on the path from ``u_stream_in.count[1][1]`` to
-  ``u_dta.exact_1`` to SLVT. Setup at SS rose from +5.0 ps to +17.0 ps. No wire
-  moved, and the layout differs from that of release 1.0 only in the threshold
-  implants of those cells.
-- The timing models carry the block's derates. Release 1.0's models were
-  optimistic against the block's flat timing by up to 29 ps at the inputs and
-  36 ps at the earliest clock to output. The chip must now set its derates to
-  1.0 on the block's instance (integration notes, section Timing models).
+- The setup checks of the timing models are tables on the input's transition.
+  Release 1.1's scalar checks were optimistic by up to 12.7 ps at
+  ``ref_data[42]`` with the 50 ps edge of the sign-off's input driver; the new
+  ones are within -14.4 to +0.8 ps of flat timing at every corner. The hold
+  checks stay scalar at a sharp edge, pessimistic by up to 17.2 ps.
+- The clock-to-output and output transition tables hold the block's flat
+  figures at seven external loads from 0 to 64 fF. Release 1.1's tables were
+  exact at 4 fF only and, at 40 fF, optimistic in the latest clock to output by
+  up to 96.0 ps at ``cfg_dout[2]`` (fast corner) and pessimistic in the earliest
+  by up to 85.5 ps. At 40 fF the new ones are within -3.2 to +3.7 ps.
+- Every output pin of the models carries the kit's ``max_transition`` of 320 ps.
+  At the slow corner ``cfg_dout[0]`` to ``cfg_dout[2]`` reach it at about 8.5 to
+  11 fF of external load (integration notes, section Timing models).
+
+The layout, netlist, parasitics, abstract and SDC are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +78,13 @@ setup, hold, drop and port skew are met. These remain:
 - With one feed point a bump in place of a 16 um pad, the VSS drop reads 3.66%
   on eco-h (run ir-h2-sparse), above the 3% limit, in the west corners of the
   core. The chip must provide the pad feed of the integration notes.
-- The timing models remain optimistic by up to 12.7 ps in setup at the inputs
-  (``ref_data[42]``, slow corner), because their scalar check arcs miss the
-  effect of a slow input edge, and by up to 3.1 ps in hold. They assume a sharp
-  clock edge at the block's clock pins and are exact in clock to output only at
-  the constraints' 4 fF load. A port with less slack than the table of the
-  integration notes gives must be timed flat. The models have not been read in
-  a chip.
+- The timing models are pessimistic by up to 14.4 ps in setup at
+  ``cfg_din_valid`` and 17.2 ps in hold at ``ref_data[42]``, and optimistic by
+  at most 0.8 ps in setup, 3.1 ps in hold and 3.7 ps in clock to output at 4 and
+  40 fF. They assume a sharp clock edge at the block's clock pins and a sharp
+  edge for hold at the inputs, and interpolate between the table loads. A port
+  with less slack than the table of the integration notes gives must be timed
+  flat. The models have not been read in a chip.
 - The DRC deck checks a sample of 60 of the die's 300 windows in each run. The
-  release run and six more draws on the release GDS passed, and some windows
-  may still be unchecked.
+  release runs and six more draws on the GDS of release 1.1, which release 1.2
+  shares, passed, and some windows may still be unchecked.

@@ -1,5 +1,5 @@
-Runs release-a to release-c: releases 1.0 and 1.1
-=================================================
+Runs release-a to release-d: releases 1.0 to 1.2
+================================================
 
 Each release run cloned the release candidate into a clean folder, linked its
 build folder to the cache of run k, and ran three commands in turn, on 8 flow
@@ -100,3 +100,46 @@ windows, as the command's note says. Six more draws on the release GDS,
 with its own output folder, all passed (``PASS  drc  3 of 3 items passed``, 456
 to 491 s). Each such run ends ``SIGNOFF PARTIAL`` because it runs one check
 only. The draws are random, so some windows may still be unchecked.
+
+Release 1.2 (release-d)
+-----------------------
+
+Release 1.2 is commit 8f4963d. It changes only the timing models: setup checks
+on the input's edge, clock-to-output and output transition tables from flat
+timing at seven loads, and ``max_transition`` on the outputs (Runs model-n and
+model-o). The run cloned that commit into a clean folder inside the project's
+parent folder, linked its build folder to the same cache as release-c, and ran
+the default settings:
+
+.. code-block:: text
+
+   make signoff
+   make handoff
+   signoff run signoff/smg.toml --release
+
+``make signoff`` rebuilt no flow stage and found the timing models current,
+since ``make handoff`` had written them in that cache for run model-o from the
+same script.
+
+.. code-block:: text
+
+   signoff: PASS signoff in 1408 s
+   signoff: PASS model in 162 s
+   signoff: PASS model_bad in 180 s
+   (the other eleven steps PASS)
+   14 passed, 0 open, 0 failed
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (make signoff)
+   make handoff: nothing to run
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 403 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+
+The figures line of both runs equals that of release-c: setup +17.0 ps at SS
+(``setup_slack_ns=0.016964``), hold +7.0 ps at FF (``hold_slack_ns=0.00698``),
+power 56.8 mW and 9,591.9 um2 of cells. The record check found all 16 figures
+within 2% of ``runs/signoff.csv`` of signoff-m. The model check gave the
+figures of run model-o at every corner. The DRC deck ran on one draw of 60
+windows, as the command's note says; the six further draws of release-c were on
+the same GDS.
+

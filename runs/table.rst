@@ -442,5 +442,15 @@ estimates.
      -
      -
      -
+   * - release-d
+     - 2026-12-23
+     - 8f4963d
+     - release run on eco-m, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +7.0
+     -
+     - 0
+     - 9,591.9
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a, release-b, release-c), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o).

@@ -17,12 +17,13 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is signed off, and release 1.1 is commit b5b0bcb ([the release note](doc/release.rst)). From a clean
+The block is signed off, and release 1.2 is commit 8f4963d ([the release note](doc/release.rst)). From a clean
 checkout of that commit, on the results of runs k and eco-m, `make signoff` passed all fourteen of its steps with
 `SIGNOFF PASS smg`, `make handoff` found every view current, and `signoff run signoff/smg.toml --release` ended
-with `SIGNOFF PASS smg: 29 passed` ([the record](runs/release.rst)). The figures below are those of
-that database, recorded by run signoff-m in `runs/signoff.csv` ([its record](runs/eco_threshold.rst)), unless a
-row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and the stages
+with `SIGNOFF PASS smg: 29 passed` (run release-d, [the record](runs/release.rst)). Release 1.2 changes only the
+timing models from release 1.1 (b5b0bcb, release-c) ([their record](runs/model_o.rst)). The figures below are
+those of that database, recorded by run signoff-m on b77d1c8 in `runs/signoff.csv`
+([its record](runs/eco_threshold.rst)), which release-d's record check matched, unless a row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and the stages
 of the last whole build in [route_k.rst](runs/route_k.rst) and [eco_threshold.rst](runs/eco_threshold.rst).
 
 | target | specification | measured | run |
@@ -52,7 +53,10 @@ The team keeps margins beyond the limits. Setup (+17.0 ps against an aim of 10 p
 the drop (at most 2.7%) and the port skew meet them. Setup reached its aim only in the ECO stage's closing
 change of threshold, which swapped five cells on the path from `u_stream_in.count[1][1]` to `u_dta.exact_1` to
 SLVT after the route ([the record](runs/eco_threshold.rst)). With one feed point a bump, in place of the 16 um
-pads, the VSS drop reads 3.66% on eco-h (run ir-h2-sparse), which the integration notes give.
+pads, the VSS drop reads 3.66% on eco-h (run ir-h2-sparse), which the integration notes give. The timing models
+are not judged by the sign-off command: the project's check holds them to flat timing, where run model-o found
+them at most 0.8 ps optimistic in setup, 3.1 ps in hold and 3.7 ps in clock to output at 4 and 40 fF, and they have
+not been read in a chip.
 
 Four mutants survive, two of the 30 and two of the 20 in control. Each changes behaviour only where no
 specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
