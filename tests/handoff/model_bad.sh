@@ -12,78 +12,47 @@ handoff=${2:-build/smg/handoff}
 work=${3:-build/handoff_checks/model_bad}
 mkdir -p "$work"
 
-awk '
+# spoil SOURCE COPY WHAT PROGRAM: the awk PROGRAM picks the table lines of SOURCE to change and calls
+# rewrite("add", N) to add N to every value or rewrite("hold", I) to give every value the I-th one
+spoil() {
+  awk '
+    function rewrite(how, amount,   count, values, text, i) {
+      match($0, /"[^"]*"/)
+      count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
+      text = ""
+      for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", how == "add" ? values[i] + amount : values[amount])
+      $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
+    }
+    '"$4"'
+    { print }
+  ' "$1" > "$2"
+  if cmp -s "$1" "$2"; then
+    echo "model_bad: FAIL, the copy of $3 could not be made"
+    exit 1
+  fi
+}
+
+spoil "$handoff/smg_fast.lib" "$work/smg_fast_short.lib" "the max view with short setup" '
   /pin\("src_data\[5\]"\)/ { pin = 1 }
   pin && /timing_type : setup_rising/ { setup = 1 }
-  pin && setup && /values\("/ {
-    match($0, /"[^"]*"/)
-    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
-    text = ""
-    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[i] - 50)
-    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
-    if (++moved == 2) pin = 0
-  }
-  { print }
-' "$handoff/smg_fast.lib" > "$work/smg_fast_short.lib"
-if cmp -s "$handoff/smg_fast.lib" "$work/smg_fast_short.lib"; then
-  echo "model_bad: FAIL, the spoiled copy of the max view could not be made"
-  exit 1
-fi
-
-awk '
+  pin && setup && /values\("/ { rewrite("add", -50); if (++moved == 2) pin = 0 }
+'
+spoil "$handoff/smg_fast_min.lib" "$work/smg_fast_min_late.lib" "the min view with a late output" '
   /pin\("src_ready"\)/ { pin = 1 }
   pin && /cell_(rise|fall)\(/ { table = 1 }
-  pin && table && /values\("/ {
-    match($0, /"[^"]*"/)
-    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
-    text = ""
-    for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", values[i] + 150)
-    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
-    table = 0
-    if (++raised == 2) pin = 0
-  }
-  { print }
-' "$handoff/smg_fast_min.lib" > "$work/smg_fast_min_late.lib"
-if cmp -s "$handoff/smg_fast_min.lib" "$work/smg_fast_min_late.lib"; then
-  echo "model_bad: FAIL, the spoiled copy of the min view could not be made"
-  exit 1
-fi
-
+  pin && table && /values\("/ { rewrite("add", 150); table = 0; if (++raised == 2) pin = 0 }
+'
 # every setup table of the slow max view held at its sharpest edge, as a scalar check would be
-awk '
+spoil "$handoff/smg_slow.lib" "$work/smg_slow_sharp.lib" "the max view with sharp-edge setup" '
   /timing_type : / { setup = /setup_rising/ }
-  setup && /values\("/ {
-    match($0, /"[^"]*"/)
-    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
-    text = ""
-    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[1])
-    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
-  }
-  { print }
-' "$handoff/smg_slow.lib" > "$work/smg_slow_sharp.lib"
-if cmp -s "$handoff/smg_slow.lib" "$work/smg_slow_sharp.lib"; then
-  echo "model_bad: FAIL, the copy of the max view with sharp-edge setup could not be made"
-  exit 1
-fi
-
+  setup && /values\("/ { rewrite("hold", 1) }
+'
 # every clock-to-output table of the slow max view held at its value for the SDC's load of 4 fF, the third
 # load of the tables, so that only the check at the second load can see it
-awk '
+spoil "$handoff/smg_slow.lib" "$work/smg_slow_unloaded.lib" "the max view with unloaded outputs" '
   /cell_(rise|fall)\(/ { table = 1 }
-  table && /values\("/ {
-    match($0, /"[^"]*"/)
-    count = split(substr($0, RSTART + 1, RLENGTH - 2), values, ",")
-    text = ""
-    for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", values[3])
-    $0 = substr($0, 1, RSTART) text substr($0, RSTART + RLENGTH - 1)
-    table = 0
-  }
-  { print }
-' "$handoff/smg_slow.lib" > "$work/smg_slow_unloaded.lib"
-if cmp -s "$handoff/smg_slow.lib" "$work/smg_slow_unloaded.lib"; then
-  echo "model_bad: FAIL, the copy of the max view with unloaded outputs could not be made"
-  exit 1
-fi
+  table && /values\("/ { rewrite("hold", 3); table = 0 }
+'
 
 for corner in fast slow; do
   CORNER=$corner HANDOFF_DB=$database SPEF=$handoff/smg_$corner.spef FLAT_TABLE=$work/flat_$corner.txt \
