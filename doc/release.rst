@@ -86,5 +86,8 @@ setup, hold, drop and port skew are met. These remain:
   with less slack than the table of the integration notes gives must be timed
   flat. The models have not been read in a chip.
 - The DRC deck checks a sample of 60 of the die's 300 windows in each run. The
-  release runs and six more draws on the GDS of release 1.1, which release 1.2
-  shares, passed, and some windows may still be unchecked.
+  release runs and twelve more draws on the same GDS passed. By a probe of the
+  window clips of those thirteen draws, 215 windows were checked at least once;
+  68 of the other 85 lie mostly over the macros and 8 hold no macro, and those
+  85 have not been checked by the deck (run record Runs release-a to
+  release-d).

@@ -143,3 +143,18 @@ figures of run model-o at every corner. The DRC deck ran on one draw of 60
 windows, as the command's note says; the six further draws of release-c were on
 the same GDS.
 
+
+Six more draws on the same GDS, ``signoff run signoff/smg.toml --only drc
+--seed N --out DIR`` for N from 8 to 13, ran side by side from the clean
+checkout of release-d. Each passed (``PASS  drc  3 of 3 items passed``) and
+ended ``SIGNOFF PARTIAL``, as a run of one check does. Six at once overloaded
+the machine (a load of about 48 on 15 cores), so each took 1,034 to 1,040 s.
+
+A probe read the extents of the window clips that the thirteen draws of
+release-c and release-d (seeds 1 to 13) left in their output folders, and
+placed each clip on the die's grid of 15 by 20 windows. It is not a check. It
+put 215 of the 300 windows under at least one draw. Of the other 85, 68 lie
+more than half over the ten macros, which the deck takes as black boxes, and 8
+hold no macro. The draws are not uniform over the die, and more seeds reach the
+windows over the macros rarely, so those windows are listed as not checked by
+the deck.

@@ -56,7 +56,9 @@ SLVT after the route ([the record](runs/eco_threshold.rst)). With one feed point
 pads, the VSS drop reads 3.66% on eco-h (run ir-h2-sparse), which the integration notes give. The timing models
 are not judged by the sign-off command: the project's check holds them to flat timing, where run model-o found
 them at most 0.8 ps optimistic in setup, 3.1 ps in hold and 3.7 ps in clock to output at 4 and 40 fF, and they have
-not been read in a chip.
+not been read in a chip. The DRC deck of the sign-off command checks 60 of the die's 300 windows in each
+run; over thirteen draws on the release GDS, 85 windows, 68 of them mostly over the macros, were never drawn
+([the record](runs/release.rst)).
 
 Four mutants survive, two of the 30 and two of the 20 in control. Each changes behaviour only where no
 specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
