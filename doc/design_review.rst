@@ -161,3 +161,83 @@ core size at 52%, the west pin count, the pin counts beside the macro block,
 the validity and line buffer capacities, the port and ring budgets, the
 validity read, the fakeram hold, the 256-cycle clear, the scan chain count and
 the SLVT share.
+
+Session control
+---------------
+
+The change of release 1.3, ``session_control`` with its ``no_skip`` bit, was
+reviewed in the same way by one reviewer who had no part in it and read the
+requirements, the change, its edits to the specification and the interface
+description, and the RTL patch with the modules that it touches. The reviewer
+found no fault in the RTL. R17 to R21 are faults of the documents, each fixed in
+them. The bench cases ``n1`` to ``n8`` are those of run ``no_skip`` of the ECO's
+bench, and the unit bench is ``session_control_tb`` of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R17
+     - A write is captured at edge C and row 0 is joined at C + 1. "A write
+       applies to every frame that starts after the core has captured it"
+       gives the new value, while the register takes the write only at C + 1
+       and the join keeps the old one.
+     - moderate
+     - The rule now counts from the capture edge: a frame joined at least two
+       edges after it takes the write, and no other frame does.
+     - unit bench ``session_control_tb`` (update one edge before the join
+       takes the new value, update at the join edge keeps the old one)
+   * - R18
+     - Capture and join cannot be seen at the ports, and the capture is bounded
+       only from above, so a checker at the ports cannot decide the value of a
+       frame whose first beats come just after a write.
+     - moderate
+     - The interface description now gives the window at the ports, from the
+       cfg_clk edge of the data byte, outside which the outcome is fixed, and
+       states that the order is free inside it. The same rule holds for the
+       width, height and threshold.
+     - bench run ``no_skip``, cases ``n2`` and ``n8``, whose writes the
+       reference model keeps clear of the session's frame starts; the bounds
+       of the window are derived from the capture and join edges and are not
+       simulated at the ports
+   * - R19
+     - A CTU row other than row 0 carries another ``src_frame`` (a lost row 0,
+       or a row after the frame's last). The documents did not say which frame,
+       threshold, list or ``no_skip`` such a row takes.
+     - moderate
+     - Only row 0 takes ``src_frame``. Every other row belongs to the session's
+       frame in progress, also after its last CTU row, and takes its values.
+     - bench run ``no_skip``, case ``n6`` (row errors in ``no_skip`` frames)
+   * - R20
+     - The specification said that the change is built from the fewest
+       registers. ``start_no_skip`` holds its value for at least 48 joins, so
+       the damage unit could read it without the two stages behind it.
+     - minor
+     - The claim is withdrawn. The two stages are kept, so that the bit
+       travels with the frame start as the width and threshold do.
+     - none, a statement of the document
+   * - R21
+     - "a frame whose session has ``no_skip`` at 0" reads as the register's
+       present value, and the release history stood among the decisions.
+     - minor
+     - The sentence names the value that the frame started with, and the
+       release history moved to the register table.
+     - none, a statement of the document
+
+The reviewer also worked these cases through and found them sound: a write in
+mid-frame, which first changes the session's next frame and no other session
+(``n2``, and the unit bench's mid-frame write); a write while the core is in
+reset, which the ring drops (``n3``); two sessions interleaved, one of them
+``no_skip`` (``n5``); a core reset with ``no_skip`` set, after which the register
+is 0 (``n4``, and the unit bench); row errors in a ``no_skip`` frame, whose
+pending row holds no candidate to demote (``n6``); the line buffer at the
+boundary between a ``no_skip`` frame and a normal frame, in both orders (``n7``);
+bits 7:1 (``n8``); and the damage buffers, marks, ``late_list``, validity store,
+events and throughput, which the change leaves alone (the eleven release cases,
+written again by the patched model and equal to the release's, and the
+workload's 23.998 cycles a block on the patched RTL).

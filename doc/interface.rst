@@ -182,7 +182,11 @@ on the first beat of each CTU row and low otherwise. The source sideband
 (``src_session``, ``src_frame``, ``src_ctu_row``, ``src_slot``,
 ``src_dest_slot``) is sampled on the beat with ``src_first`` and applies to the
 whole CTU row. Sessions interleave only at CTU row boundaries. A CTU row with
-``src_ctu_row`` = 0 starts a new frame.
+``src_ctu_row`` = 0 starts a new frame, and only that row takes ``src_frame``.
+Every other CTU row belongs to the session's frame in progress, also after that
+frame's last CTU row, and takes its frame number, geometry, threshold,
+``no_skip`` and damage list. ``src_slot`` and ``src_dest_slot`` are taken for
+every CTU row.
 
 The two streams are joined in order, beat for beat. The source and reference
 streams are accepted independently, and either may run up to two beats ahead of
@@ -304,6 +308,14 @@ block at zero motion without residual.
 
 The SAO-off flag of a CTU is set when any of its blocks inside the frame is a
 skip candidate.
+
+While ``no_skip`` is in force for a frame, no block of the frame is a skip
+candidate. A block that would have been one is valid and exact, and therefore
+low, so its pre-decision is 01. The frame then has no SAO-off flag and no
+demotion, and every other block keeps the pre-decision that it has without
+``no_skip``. The validity store, the damage lists, the events, the CTU row order
+and the throughput are the same as without it, so a frame that started with
+``no_skip`` at 0 gives the map of release 1.2.
 
 CTU row order
 -------------
@@ -449,6 +461,12 @@ below does not list are dropped once they reach the core.
      - W
      - 0
      - session s threshold, bits 15:8
+   * - 8s + 4
+     - ``session_control``
+     - W
+     - 0
+     - bit 0 ``no_skip``, bits 7:1 ignored and written as 0 (from release
+       1.3; release 1.2 drops the write as an unlisted address)
    * - 0x80
      - ``ring_status``
      - R, W1C
@@ -477,7 +495,10 @@ below does not list are dropped once they reach the core.
      - bit 0 ``realigned``, bit 1 ``bad_event``, bit 2 ``late_list``
 
 The session registers are write-only and read as 0. They take effect for a
-session at the start of its next frame, the two threshold bytes together. A
+session at the start of its next frame, when the first beat of its CTU row 0 is
+joined, the two threshold bytes together. A frame keeps the values that it
+started with to its last CTU row, and a row 0 that arrives early starts a new
+frame, which takes the values anew. A
 width below 4 is taken as 4 and one above 240 as 240, and a height of 0 is taken
 as 1 and one above 135 as 135. The session's frames must then be sent at the
 geometry taken, since the block counts blocks and rows from it. A new
@@ -487,9 +508,17 @@ through synchronizers, so a read shows a change after at most four
 ``cfg_clk`` cycles. Writing 1 to a W1C bit of 0x82 to 0x84 clears it in the
 core once the write has crossed.
 
-A write applies to every frame that starts after the core has captured it. With
-an empty queue the core captures a write within four ``cfg_clk`` cycles and four
-``clk`` cycles of its last byte.
+A write to a session register applies to every frame whose first beat is
+joined at least two ``clk`` edges after the edge at which the core captures the
+write, and to no other frame. The register takes the write at the edge after the
+capture, and the join samples it. With an empty queue the core captures a write
+within four ``cfg_clk`` cycles and four ``clk`` cycles of its last byte, and
+never before the third ``cfg_clk`` edge after that byte is taken. At the ports,
+a write whose data byte is taken at ``cfg_clk`` edge n therefore applies to a
+frame when the later of the frame's first beats is accepted at least four
+``cfg_clk`` cycles and six ``clk`` cycles after edge n. It does not apply when
+both first beats are accepted before edge n and the map is taken meanwhile, so
+that the join follows within two cycles. In between the order is free.
 
 Each write crosses to the core through a four-phase request and acknowledge.
 The node raises a request only while it sees the acknowledge low, and keeps a

@@ -367,3 +367,29 @@ The RTL is frozen at commit 120b9b2, whose sources pass every bench run,
 coverage (99.8% of lines, 98.9% of branches) and the mutant check under the
 sign-off command. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+Session control
+---------------
+
+Release 1.3 adds ``session_control`` at address 8s + 4, whose bit 0
+(``no_skip``) lets the encoder firmware stop forced skips for one session
+without clearing its validity bits, for a period of intra refresh or a quality
+test. The interface description gives the register and its effect on the
+decisions. The change is made as an ECO on the routed database of release 1.2,
+so it adds a few registers and changes one next-state function.
+
+``smg_config`` holds ``no_skip`` for each session (16 flops, reset 0).
+``smg_stream_in`` samples the session's bit at the join of the first beat of
+each CTU row, beside the width, height and threshold, and passes it with the
+frame start to ``smg_damage`` (two flops). At the frame start the damage unit
+clears the session's flag that says whether the frame reads its list (one flop
+holds the sampled bit). Every block of a ``no_skip`` frame is then damaged, so
+none is a skip candidate, while the buffers, marks and ``late_list`` follow the
+damage-list rules as before. A damaged block that is valid and low is 01, which
+is exactly the decision that the register asks for, and the classifier, the
+neighborhood stage, the line buffer and the packer are unchanged.
+
+The RTL of release 1.2 is not edited. The change is a patch that the build
+applies to a copy of the sources, together with the changes of the testbench
+and the reference model, and the ECO stage takes the patched synthesis into the
+released database.
