@@ -216,3 +216,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/final.*
 
 include flow/handoff.mk
+
+# the ECO of release 1.3
+include eco/eco.mk eco/bench.mk eco/signoff.mk

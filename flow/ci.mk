@@ -26,7 +26,7 @@ step() { \
 }
 endef
 
-CI_STEPS := function test flow early targets targets_bad scan_bad release_bad
+CI_STEPS := function test eco_design eco_function eco_test flow early targets targets_bad scan_bad release_bad
 
 # The functional checks and the flow run side by side, each lane a sequence of steps. Every step runs
 # even after a failure, so that one landing shows all of them, and the count decides.
@@ -37,6 +37,12 @@ ci:
 	{ \
 	  step function signoff run signoff/smg.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff; \
 	  step test $(MAKE) --no-print-directory test; \
+	} & \
+	{ \
+	  step eco_design $(MAKE) --no-print-directory eco-design; \
+	  step eco_function signoff run signoff/smg_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_DIR)/eco_signoff; \
+	  step eco_test $(MAKE) --no-print-directory eco-test; \
 	} & \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/smg.toml -j $(CI_JOBS) --early $(BUILD)/place_global.odb --out $(CI_DIR)/early; \

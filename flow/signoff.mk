@@ -10,7 +10,7 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 # CI into the final one.
 unexport FINAL_DB FINAL_NETLIST
 
-.PHONY: signoff check-targets-final
+.PHONY: signoff signoff-release check-targets-final
 
 FINAL_CHECK = env FLOORPLAN_DB=$(FLOORPLAN_DB) FINAL_DB=$(FINAL_DB) FINAL_NETLIST=$(FINAL_NETLIST) \
   $(OPENROAD) flow/check_targets.tcl
@@ -46,10 +46,31 @@ SIGNOFF_STEPS := signoff scan scan_bad xcheck xcheck_bad targets targets_bad rel
   model_bad macro_power macro_power_bad
 SIGNOFF_INSTANCE_POWER = build/signoff/$(DESIGN)/power/instances.tsv
 
+# the verdict of each step, and the count
+define signoff_summary
+echo; \
+passed=0; opened=0; failed=0; \
+for name in $(1); do \
+  line=$$(grep "^$$name " $(SIGNOFF_CHECKS_DIR)/results || echo "$$name FAIL -"); \
+  set -- $$line; \
+  printf 'signoff: %-16s %-5s %s s\n' $$1 $$2 $$3; \
+  case $$2 in PASS) passed=$$((passed + 1)) ;; OPEN) opened=$$((opened + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
+done; \
+echo "signoff: $$(( $$(date +%s) - start )) s in all, the command's report in build/signoff/$(2)"; \
+echo "$(2): $$passed passed, $$opened open, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# Both blocks are built first, one stage at a time, and then signed off side by side. With --record the
+# two commands would write runs/signoff.csv at once, so they then run one after the other.
+signoff:
+	@$(MAKE) --no-print-directory finish handoff eco-finish eco-handoff
+	@$(MAKE) --no-print-directory -k $(if $(SIGNOFF_ARGS),-j1,-j2 -Otarget) signoff-release signoff-eco
+
 # The sign-off command runs beside the project's own checks. Every step runs to its end even after a
 # failure, and the count decides. The macro power check reads the command's instance power, so it waits
 # for the command.
-signoff: finish handoff
+signoff-release: finish handoff
 	@rm -rf $(SIGNOFF_CHECKS_DIR) && mkdir -p $(SIGNOFF_CHECKS_DIR)
 	@$(signoff_step); \
 	start=$$(date +%s); \
@@ -74,14 +95,4 @@ signoff: finish handoff
 	  echo; echo "signoff: output of $$name"; \
 	  cat $(SIGNOFF_CHECKS_DIR)/$$name.log 2>/dev/null || echo "signoff: $$name left no output"; \
 	done; \
-	echo; \
-	passed=0; opened=0; failed=0; \
-	for name in $(SIGNOFF_STEPS); do \
-	  line=$$(grep "^$$name " $(SIGNOFF_CHECKS_DIR)/results || echo "$$name FAIL -"); \
-	  set -- $$line; \
-	  printf 'signoff: %-12s %-5s %s s\n' $$1 $$2 $$3; \
-	  case $$2 in PASS) passed=$$((passed + 1)) ;; OPEN) opened=$$((opened + 1)) ;; *) failed=$$((failed + 1)) ;; esac; \
-	done; \
-	echo "signoff: $$(( $$(date +%s) - start )) s in all, the command's report in build/signoff/$(DESIGN)"; \
-	echo "$$passed passed, $$opened open, $$failed failed"; \
-	test $$failed -eq 0
+	$(call signoff_summary,$(SIGNOFF_STEPS),$(DESIGN))
