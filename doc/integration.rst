@@ -421,6 +421,15 @@ Completion events must carry the number of the frame whose coding completed.
 The block drops completions of frames that started before the session's latest
 loss report or geometry change.
 
+From release 1.3 the firmware can stop forced skips for one session with
+``no_skip``, bit 0 of ``session_control`` at ring address 8s + 4, for example
+during intra refresh or a quality test. The bit takes effect at the session's
+next frame and holds to that frame's last CTU row. Such a frame has no 10 code
+and no SAO-off flag, and a block that would have been skipped leaves as 01, so
+the engine codes it without residual against ``src_slot``. The validity bits
+stay as they are, so skips return at the first frame that starts after the bit
+is cleared. Release 1.2 drops the write.
+
 Scan and test mode
 ------------------
 
@@ -741,6 +750,92 @@ slack at a block input, or its slack at a block output, is less than the most
 optimistic figure of the table for that check and corner, that port must be
 timed flat with the block's netlist and parasitics. The sign-off command does
 not judge the models, and they have not yet been read in a chip.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``session_control`` (see Encoder engines) as an ECO on the
+routed database of release 1.2, so the floorplan, pins, clock tree and power
+grid are those of release 1.2. The figures here are those of eco-p2 and
+signoff-p (record Runs rebuild-p, eco-p1, eco-p2 and signoff-p), whose stages
+were run by hand and are not yet a release run.
+
+The abstract of eco-p2 is byte-identical to that of release 1.2, and the
+project's comparison finds its 1,336 pins with their 1,360 shapes and its 761
+obstruction shapes equal. The chip needs no change of floorplan or routing.
+
+Four scan chains take the 19 new flops. A chain of odd length inverts, so the
+test program must follow the new table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in release 1.2
+     - flops in release 1.3
+     - inverting in release 1.3
+   * - 11
+     - 504
+     - 505
+     - yes
+   * - 14
+     - 505
+     - 514
+     - no
+   * - 15
+     - 504
+     - 512
+     - no
+   * - 16
+     - 504
+     - 505
+     - yes
+
+The longest chain then takes 514 cycles to load (5.14 us at 100 MHz).
+
+The timing at the ports moves, because the patch loads release nets near
+``u_damage`` and the repair resized release cells there. The table gives the
+port slack of eco-p2 less that of release 1.2 in flat timing with the block's
+own port budgets, over every port, as the project's model check read it at each
+corner. A negative figure is less slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - slow
+     - fast
+     - typical
+   * - setup at inputs
+     - -10.8 to +2.5
+     - -13.7 to +0.3
+     - -16.2 to +1.1
+   * - hold at inputs
+     - -0.4 to +1.7
+     - -1.1 to +1.2
+     - -0.8 to +1.3
+   * - setup at outputs, 4 fF
+     - -35.1 to +1.3
+     - -13.8 to +0.7
+     - -21.9 to +0.8
+   * - hold at outputs, 4 fF
+     - -2.2 to +5.2
+     - -0.6 to +3.1
+     - -0.9 to +3.9
+   * - setup at outputs, 40 fF
+     - -36.3 to +1.4
+     - -13.8 to +0.7
+     - -23.1 to +0.8
+   * - hold at outputs, 40 fF
+     - -2.4 to +5.2
+     - -0.6 to +3.0
+     - -1.1 to +3.9
+
+The largest loss is at ``map_valid`` and ``src_ready``, whose clock to output
+at SS is about 35 ps later. ``map_valid`` keeps 104.5 ps of its budget at 4 fF
+and 15.4 ps at 40 fF. The release 1.3 timing models hold the new figures and
+pass the same comparison with flat timing as release 1.2's. A top that was timed
+with release 1.2's models must be timed again with these.
 
 Memory-release check
 --------------------

@@ -452,5 +452,55 @@ estimates.
      -
      - 0
      - 9,591.9
+   * - rebuild-p
+     - 2026-12-23
+     - 2e7f38d
+     - make signoff from an empty build folder, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,591.9
+   * - eco-p1
+     - 2026-12-24
+     - working tree on 2e7f38d
+     - ECO of release 1.3 to finish, by hand at 6 threads
+     - -36.3
+     - -6,174.4
+     - +6.5
+     -
+     - 0
+     - 9,670.5
+   * - eco-p2
+     - 2026-12-24
+     - working tree on 2e7f38d
+     - ECO of release 1.3 to finish, by hand at 6 threads
+     - +16.0
+     - 0
+     - +6.9
+     -
+     - 0
+     - 9,674.9
+   * - signoff-p1
+     - 2026-12-24
+     - working tree on 2e7f38d
+     - sign-off of eco-p2, SIGNOFF FAIL (frozen, power, ir, goals, record)
+     - +16.0
+     - 0
+     - +6.9
+     -
+     - 0
+     - 9,674.9
+   * - signoff-p2
+     - 2026-12-24
+     - working tree on 2e7f38d
+     - sign-off of eco-p2, SIGNOFF OPEN (two goals)
+     - +16.0
+     - 0
+     - +6.9
+     -
+     - 0
+     - 9,674.9
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o), ``eco_p.rst`` (rebuild-p, eco-p1, eco-p2, signoff-p1, signoff-p2).

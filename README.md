@@ -8,6 +8,11 @@ identical to the source. The block is one flat hard macro, `smg`, on ASAP7 with 
 (0.63 V, 100 C), under the memory release that withdraws the 256x128 SRAM: eight `fakeram_256x64` hold the
 reference validity bits and two `fakeregfile_128x64` the line buffer and the damage lists.
 
+The repository builds two versions of the block. Release 1.2 is built from `rtl/` in `build/smg`. Release 1.3
+adds the session register `session_control`, whose `no_skip` bit stops forced skips for one session, as an ECO
+on the routed database of release 1.2 in `build/smg_eco`. Its RTL and testbench changes are patches in `eco/`,
+which the build applies to a copy of the tree.
+
 ![routed layout of run eco-m](runs/final.png)
 
 The function, units, memories, clocks, floorplan and budgets are in [the specification](doc/specification.rst),
@@ -17,34 +22,48 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-The block is signed off, and release 1.2 is commit 8f4963d ([the release note](doc/release.rst)). From a clean
+Release 1.2 is signed off, and is commit 8f4963d ([the release note](doc/release.rst)). From a clean
 checkout of that commit, on the results of runs k and eco-m, `make signoff` passed all fourteen of its steps with
 `SIGNOFF PASS smg`, `make handoff` found every view current, and `signoff run signoff/smg.toml --release` ended
 with `SIGNOFF PASS smg: 29 passed` (run release-d, [the record](runs/release.rst)). Release 1.2 changes only the
-timing models from release 1.1 (b5b0bcb, release-c) ([their record](runs/model_o.rst)). The figures below are
-those of that database, recorded by run signoff-m on b77d1c8 in `runs/signoff.csv`
-([its record](runs/eco_threshold.rst)), which release-d's record check matched, unless a row names another run. The pending list is empty. The runs are in [the run table](runs/table.rst), and the stages
-of the last whole build in [route_k.rst](runs/route_k.rst) and [eco_threshold.rst](runs/eco_threshold.rst).
+timing models from release 1.1 (b5b0bcb, release-c) ([their record](runs/model_o.rst)). A rebuild of 2e7f38d
+from an empty build folder (run rebuild-p) gave every figure of signoff-m again, with all fourteen steps passed
+and `SIGNOFF PASS smg: 29 passed`, in about 126 minutes ([the record](runs/eco_p.rst)).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | signoff-m |
-| `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | [the sizing record](runs/lanes.rst) |
-| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | signoff-m, workload run |
-| classification latency | at most 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`) |
-| validity read | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`) |
-| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | signoff-m |
-| starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | place-k |
-| outline | 1.4 tall to 1 wide | 1.398 | signoff-m |
-| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | place-k |
-| SLVT share | at most 32% | 0.4% | eco-m |
-| setup at SS | no negative slack | +17.0 ps | signoff-m |
-| hold at FF | no negative slack | +7.0 ps | signoff-m |
-| port skew | at most 45.45 ps | 26.4 ps | signoff-m |
-| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | signoff-m |
-| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | signoff-m |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | signoff-m |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | signoff-m |
+Release 1.3, with `session_control`, is built and routed but not released. On the ECO database of run eco-p2,
+whose stages were run by hand at 6 threads, its configuration gave `SIGNOFF OPEN smg_eco: 28 passed; open:
+goals` (run signoff-p2), and the project's 16 scripts of its sign-off, each with its bad inputs, passed on
+eco-p2 when run by hand. Two of its own goals are missed and stand in `signoff/pending`: four release cells
+moved where the goal is none, and 1,698 nets rerouted against at most 1,600. The release run of 1.3, from a
+clean checkout with an empty build folder through make, has not been made.
+
+The release 1.2 figures below are those of its database, recorded by run signoff-m on b77d1c8 in
+`runs/signoff.csv` ([its record](runs/eco_threshold.rst)), which release-d's and rebuild-p's record checks
+matched, unless a row names another run. The release 1.3 figures are those of signoff-p2. The runs are in [the
+run table](runs/table.rst).
+
+| target | specification | release 1.2 | release 1.3 (ECO) | run |
+| --- | --- | --- | --- | --- |
+| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | 55,627 after synthesis, 62,895 placed | signoff-m, signoff-p2 |
+| `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | 32 | [the sizing record](runs/lanes.rst) |
+| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | 23.998 cycles a block | signoff-m, signoff-p2, workload run |
+| classification latency | at most 11 cycles | 9 to 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`), in the tree and its copy |
+| validity read | one cycle | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`), in the tree and its copy |
+| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | signoff-m, signoff-p2 |
+| starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | the floorplan of release 1.2 | place-k |
+| outline | 1.4 tall to 1 wide | 1.398 | 1.398 | signoff-m, signoff-p2 |
+| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 514 | place-k, eco-p2 |
+| SLVT share | at most 32% | 0.4% | 0.4% | eco-m, eco-p2 |
+| setup at SS | no negative slack | +17.0 ps | +16.0 ps | signoff-m, signoff-p2 |
+| hold at FF | no negative slack | +7.0 ps | +6.9 ps | signoff-m, signoff-p2 |
+| port skew | at most 45.45 ps | 26.4 ps | 27.3 ps | signoff-m, signoff-p2 |
+| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | 1.73% VDD, 2.18% VSS | signoff-m, signoff-p2 |
+| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | passes the same check | signoff-m, eco-p2 |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | 99.8% of lines, 98.9% of branches | signoff-m, signoff-p2 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20, drawn in the edited modules | signoff-m, signoff-p2 |
+| ECO cells added | at most 1,000 (goal) |  | 942 | signoff-p2 |
+| ECO cells moved | none (goal) |  | 4, pending | signoff-p2 |
+| ECO nets rerouted | at most 1,600 (goal) |  | 1,698, pending | signoff-p2 |
 
 Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate, and the power,
 macro power and drop figures on that view's power, so all of them are estimates.
@@ -67,6 +86,18 @@ a load of the pending-flush register at a row error while CTU row 0 is expected,
 reloads before its flush block reads it (`smg_stream_in`), and the validity clear's busy flag in a window where
 the order of a clear and an event is free (`smg_validity`).
 
+The ECO's configuration draws its mutants in the four modules that the change edits, and five of them survive.
+Three are the release's kind: the second skid entry loaded while nothing reads it, and the pending-flush load
+and the row-start condition of `smg_stream_in`, each changing no output under any stimulus that the interface
+description allows. The threshold copy of a session that has not started a frame since a core reset is left
+uncleared, but it is read only by rows whose blocks are all invalid. One, a wrong session index in the damage
+list's busy check (`smg_damage`), can be seen at the ports, but only with a merge queued behind a store at the
+cycle of the list check, and no test for it has been written.
+
+The top testbench skips the expected map beats of a phase that have not appeared when a core reset starts, so
+the map of the rows just before a reset is not checked. The cases of release 1.3 that catch mutants therefore
+come after the last core reset of their run.
+
 ## RTL freeze
 
 The RTL was frozen at commit 120b9b2. It changed once after that, at 76a29fb, where the RTL check named
@@ -74,6 +105,29 @@ register bits that always hold one value or always equal another register
 ([the record](runs/synth_rtl_check.rst)). Synthesis keeps the registers ahead of the small arrays' read ports
 (`-nordff`). A later RTL change needs a reason from a report, a review finding or a failing test, named in its
 commit. CI runs the coverage check on every landing.
+
+## Release 1.3 as an ECO
+
+Release 1.3 leaves the RTL, constraints and flow scripts of release 1.2 as they are, so make still rebuilds
+release 1.2 from them. `eco/rtl.patch` adds `session_control` to `smg_config`, samples its bit at the frame start
+in `smg_stream_in` and clears the frame's list flag in `smg_damage`, and `eco/bench.patch` adds the register to
+the reference model, the case `no_skip` and the unit bench `session_control_tb`. Both are applied to a copy of
+the tree in `build/smg_eco/tree`, which the copy's synthesis, bench, coverage and mutants use.
+
+The ECO stages work on the routed database of release 1.2. `eco/insert.tcl` copies the fan-in cones of the 19
+new and 16 changed registers from the patched synthesis into the database, taking every gate whose output the
+release already computes, removes the gates that drive nothing, places the new cells with every release cell
+locked, hangs the new flops on the leaf of the register beside them and in its scan chain, and routes the
+changed nets. `eco/repair.tcl` repairs the extracted block as the release's ECO stage does, holding the release
+cells in its first sizing round, and `eco/threshold.tcl` ends with the change of threshold and puts back the
+release's fill. `signoff/smg_eco.toml` includes the same locked limits and `signoff/smg_common.toml`, names the
+patched synthesis, freezes pins, outline, placement and clock tree against release 1.2's database with the
+removed gates, the new flops and four moved release cells excepted, and sets the ECO's goals. Its mutants are
+drawn from the modules that the change edits.
+
+`eco/common.tcl`, `eco/repair.tcl` and `eco/threshold.tcl` repeat procedures and steps of `flow/eco.tcl`,
+which runs its whole stage when it is sourced. Moving them into a shared file would change an input of release
+1.2's ECO stage, so the copies stay until release 1.2 is retired.
 
 ## Hand-off views
 
@@ -86,6 +140,9 @@ for each corner and the SDC
 of each mode. The integration notes describe each and its use. The memory-release check (`make
 check-release`), which fails on any instance or view of the withdrawn `fakeram_256x128`, is a deliverable too.
 It runs before every floorplan, and `tests/check_release_bad.sh` shows it failing on a bad input.
+
+`make handoff` also builds the same views of release 1.3 in `build/smg_eco/handoff`, and compares its abstract
+with release 1.2's, pin by pin and obstruction by obstruction. On eco-p2 the two abstracts are byte-identical.
 
 ## Building and testing
 
@@ -103,6 +160,10 @@ its end:
   inputs,
 - the scan chain trace on the placed netlist with buffers and inverters spliced into its chains, and its failure
   on a cut link, a lone inverter, exchanged outputs and a short chain report (`tests/scan/chain_ends_bad.sh`).
+- for release 1.3, the patched copy of the tree with its added case (`make eco-design`), `signoff run
+  signoff/smg_eco.toml --only lock,design,bench,coverage,mutants`, and the copy's unit, ring and four-state
+  benches with the check that its reference model writes the eleven cases of release 1.2 byte for byte
+  (`make eco-test`).
 
 `make signoff` rebuilds every stage to GDS (synthesis, floorplan, placement, clock tree, global and detailed
 route, the ECO stage and finish) and the hand-off views, runs the whole sign-off command and then the
@@ -111,7 +172,11 @@ inputs, the four-state check of the final netlist, the final target check, the m
 inputs, the check of the LEF abstract against the netlist's ports and the reserved M7 tracks, the check of the
 timing models against the block's flat timing, and the check that every macro draws its stated power in the
 sign-off command's power analysis (`flow/check_macro_power.tcl`), each with its bad inputs.
-`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`. A stage is rebuilt when the content of
+It then builds release 1.3 by the ECO stages in `eco/eco.mk` and its views, and signs it off with
+`signoff/smg_eco.toml` and the same scripts on its netlist and views (`eco/signoff.mk`), plus the comparison of
+its abstract with release 1.2's (`tests/eco/abstract_equal.py`) and that comparison's failure on three spoiled
+abstracts. The two sign-off commands run side by side. `make handoff` builds the views of both blocks.
+`SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv`, one block after the other. A stage is rebuilt when the content of
 its inputs or settings changes, and the release check, the placement check, the layout pictures and the hand-off
 views have content stamps of their own, so a fresh
 checkout whose `build` folder holds earlier results reruns nothing for a file's date. Each stage writes its
