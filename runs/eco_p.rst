@@ -1,5 +1,5 @@
-Runs rebuild-p, eco-p1, eco-p2 and signoff-p: session control as an ECO on release 1.2
-====================================================================================
+Runs rebuild-p, eco-p1, eco-p2, eco-q and signoff-p: session control as an ECO on release 1.2
+===========================================================================================
 
 rebuild-p
 ---------
@@ -213,5 +213,18 @@ and ``smg_damage``. A first draw there caught 20 of 30, and the case ``no_skip``
 gained the tags ``n9`` to ``n14`` for seven of the ten survivors. The five left
 are listed with their reasons in the README.
 
-What was not run: the ECO stages through make at 8 threads, which the release
-run of 1.3 must do from an empty build folder, and the whole release run itself.
+eco-q
+-----
+
+eco-q ran ``make eco-finish eco-handoff`` at the default 8 threads on the
+database of rebuild-p, in a build folder of its own, from a scratch copy whose
+stage scripts and patches equal those of fc73d44 (only its abstract comparison
+was an earlier script). Its netlist and DEF are byte-identical to those of
+eco-p2, and so are its abstract and its list of resized release cells. The
+stages took 2,846 s: synthesis 80 s, insertion 1,046 s, repair 936 s, change of
+threshold 107 s, finish and stream 93 s, and the views 581 s.
+
+What was not run: the sign-off command and the project's scripts through
+``make signoff`` (both were run on the same database, as above, but not by that
+target), and the release run of 1.3 from a clean checkout with an empty build
+folder.

@@ -31,7 +31,8 @@ from an empty build folder (run rebuild-p) gave every figure of signoff-m again,
 and `SIGNOFF PASS smg: 29 passed`, in about 126 minutes ([the record](runs/eco_p.rst)).
 
 Release 1.3, with `session_control`, is built and routed but not released. On the ECO database of run eco-p2,
-whose stages were run by hand at 6 threads, its configuration gave `SIGNOFF OPEN smg_eco: 28 passed; open:
+whose stages were run by hand at 6 threads and which `make eco-finish eco-handoff` at 8 threads rebuilt
+byte for byte (run eco-q), its configuration gave `SIGNOFF OPEN smg_eco: 28 passed; open:
 goals` (run signoff-p2), and the project's 16 scripts of its sign-off, each with its bad inputs, passed on
 eco-p2 when run by hand. Two of its own goals are missed and stand in `signoff/pending`: four release cells
 moved where the goal is none, and 1,698 nets rerouted against at most 1,600. The release run of 1.3, from a
