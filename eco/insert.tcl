@@ -68,8 +68,10 @@ foreach name $new_registers {
 # database still holds, so that only logic the patch changes is added.
 set whole [lindex [eco::cone patched [concat $new_registers $changed_registers]] 0]
 eco::read_netlist release $::env(ECO_RELEASE_NETLIST)
-lassign [eco::cone patched [concat $new_registers $changed_registers] [eco::key_table release] $block] gates joins
-utl::info FLW 302 "eco: [llength $new_registers] new and [llength $changed_registers] changed registers, [llength $whole] gates in their whole cones, [llength $gates] of them new"
+eco::read_functions
+lassign [eco::cone patched [concat $new_registers $changed_registers] [eco::key_table release] $block \
+  [eco::signature_table release]] gates joins
+utl::info FLW 302 "eco: [llength $new_registers] new and [llength $changed_registers] changed registers, [llength $whole] gates in their whole cones, [llength $gates] of them new, $eco::signature_joins joined by signature"
 
 # new registers, as scan flops
 set created {}

@@ -125,12 +125,16 @@ foreach net_name [dict keys $split_nets] {
 # repair
 # Buffering, unbuffering and cloning build the net's tree from its global route, which the wired nets of a
 # routed block no longer match (RSZ-0074 on a net of 89 loads), so setup repair only sizes and swaps pins.
-# The release's cells are held first, so that sizing falls on the patch. Only a setup miss left after that
-# reaches the release's cells, each of which is then named in the stage's report. Hold repair only adds
-# buffers, and holds nothing.
+# The release's cells are held first, so that sizing falls on the patch. A setup miss left after that
+# reaches the release's cells, first by threshold voltage alone, which keeps each cell's footprint and
+# place, and only then by size, which can move a cell; each is named in the stage's report. Hold repair
+# only adds buffers, and holds nothing.
 set_dont_touch $start_cells
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 unset_dont_touch $start_cells
+if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+}
 if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,vt_swap -verbose
 }
