@@ -199,13 +199,13 @@ proc eco::like_pins {master pin} {
   return $pin
 }
 
-# Functional signatures
+# functional comparison
 # A net's signature is its value under the same 4096 random assignments of the registers, macros, clock
-# gates and ports in both netlists, a register's QN being the complement of its Q. Nets of equal
-# signature almost surely compute the same function; the sign-off's equivalence check of the final
-# netlist against the patched synthesis decides. A net that is 1 or 0 in fewer than 64 of the
-# assignments, such as a decode of a full address, is never matched by its signature, since two such
-# functions that differ could still agree on every assignment drawn.
+# gates and ports in both netlists, a register's QN being the complement of its Q. Equal signatures only
+# propose a join, since two functions that differ under few assignments agree on every one drawn, and in
+# a trial such joins gave 11 changed registers a wrong next state. A proposed join is taken only when
+# the two nets agree over every assignment of their cones' sources, which the stage evaluates for cones of
+# at most 24 sources. A net that is 1 or 0 in fewer than 64 of the random assignments proposes nothing.
 namespace eval eco {
   variable width 4096
   variable mask [expr {(1 << 4096) - 1}]
@@ -311,7 +311,7 @@ proc eco::signature {tag net} {
   return $bits
 }
 
-# sources of a net's cone, or an empty list once there are more than limit
+# sources of a net's cone, or -1 once there are more than limit
 proc eco::support {tag net limit} {
   upvar #0 eco::${tag}_drivers drivers
   set found [dict create]
@@ -328,7 +328,7 @@ proc eco::support {tag net limit} {
     if {$source ne ""} {
       dict set found $source 1
       if {[dict size $found] > $limit} {
-        return {}
+        return -1
       }
       continue
     }
@@ -371,8 +371,7 @@ proc eco::value {tag net values memo_name} {
   set source [source_name $tag $net]
   if {$source ne ""} {
     set bits [dict get $values $source]
-    lassign [dict get $drivers $net] cell pin
-    if {[string match register:* $source] && $pin eq "QN"} {
+    if {[string match register:* $source] && [lindex [dict get $drivers $net] 1] eq "QN"} {
       set bits [expr {~$bits & [dict get $values mask]}]
     }
   } else {
@@ -394,8 +393,13 @@ proc eco::value {tag net values memo_name} {
 # Whether a net of the patched netlist and one of the release's compute the same function, decided over
 # every assignment of their cones' sources. Cones of more than limit sources are not compared.
 proc eco::same_function {patched_net release_net limit} {
-  set sources [lsort -unique [concat [support patched $patched_net $limit] [support release $release_net $limit]]]
-  if {[llength $sources] == 0 || [llength $sources] > $limit} {
+  set patched_sources [support patched $patched_net $limit]
+  set release_sources [support release $release_net $limit]
+  if {$patched_sources eq "-1" || $release_sources eq "-1"} {
+    return 0
+  }
+  set sources [lsort -unique [concat $patched_sources $release_sources]]
+  if {[llength $sources] > $limit} {
     return 0
   }
   set count [llength $sources]
@@ -465,7 +469,8 @@ proc eco::key_table {tag} {
 }
 
 # Fan-in cone of the input nets of registers, up to registers, macros, clock gates and ports, and up to
-# nets of the same key as a gate net of the release's netlist, whose gate the database still holds.
+# nets of the same key or the same function as a gate net of the release's netlist, whose gate the
+# database still holds.
 # Returns the cone's gates and, for each net where the cone stops at such a gate, that gate and pin.
 # A buffer's output never stops the cone. The buffer is copied and the cone stops at its input, so that
 # the synthesized fanout tree comes along and the release's net takes one load for it.

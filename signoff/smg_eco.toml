@@ -9,26 +9,25 @@ gds = "build/smg_eco/final.gds"
 [frozen]
 start = "build/smg/final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-reason = "release 1.3 is a functional ECO on the routed database of release 1.2; it removes the 72 gates of the old session_listed cones that drive nothing, adds 19 flops to the clock tree, and four release cells that the repair upsized could not keep their place"
-# The gates that the patch leaves driving nothing, the patch's flops on the tree, and the four release
-# cells that the setup repair upsized beyond their place (reports/eco_resized.txt of the ECO build).
+reason = "release 1.3 is a functional ECO on the routed database of release 1.2; it removes the 57 gates of the old session_listed cones that drive nothing and adds 19 flops to the clock tree"
+# The gates that the patch leaves driving nothing (the lines 'eco: removing' of the insertion's log), and
+# the patch's flops on the tree.
 except = [
-  "_91749_", "_91750_", "_91751_", "_91752_", "_91753_", "_91754_", "_91755_", "_91756_",
-  "_91757_", "_91758_", "_91759_", "_91760_", "_91761_", "_91762_", "_91763_", "_91764_",
-  "_91765_", "_91766_", "_91767_", "_91768_", "_91769_", "_91770_", "_91771_", "_91772_",
-  "_91774_", "_91775_", "_91777_", "_91778_", "_91779_", "_91780_", "_91781_", "_91782_",
-  "_91783_", "_91784_", "_91785_", "_91787_", "_91788_", "_91789_", "_91791_", "_91792_",
-  "_91793_", "_91795_", "_91796_", "_91797_", "_91798_", "_91799_", "_91800_", "_91801_",
-  "_91802_", "_91803_", "_91805_", "_91806_", "_91807_", "_91808_", "_91809_", "_91810_",
-  "_91811_", "_91812_", "_91813_", "_91814_", "_91815_", "_91816_", "_91817_", "_91818_",
-  "_91819_", "_91820_", "_91821_", "_91822_", "_91823_", "_91824_", "_91825_", "place3476",
+  "place3476", "_91749_", "_91751_", "_91753_", "_91754_", "_91756_", "_91758_", "_91759_",
+  "_91760_", "_91761_", "_91762_", "_91764_", "_91765_", "_91766_", "_91767_", "_91768_",
+  "_91769_", "_91770_", "_91771_", "_91772_", "_91774_", "_91775_", "_91777_", "_91778_",
+  "_91779_", "_91780_", "_91781_", "_91782_", "_91783_", "_91784_", "_91785_", "_91787_",
+  "_91788_", "_91789_", "_91791_", "_91792_", "_91793_", "_91796_", "_91797_", "_91799_",
+  "_91800_", "_91802_", "_91803_", "_91806_", "_91807_", "_91809_", "_91810_", "_91812_",
+  "_91813_", "_91815_", "_91816_", "_91818_", "_91819_", "_91821_", "_91822_", "_91824_",
+  "_91825_",
   "u_config.no_skip*", "u_stream_in.start_no_skip*", "u_stream_in.frame_no_skip*", "u_damage.operation_no_skip*",
-  "_81488_", "_82040_", "place3533", "place4971",
 ]
 
-# The patched synthesis has 918 gates in the cones of the 16 changed and 19 new registers that the release
-# lacks. With the flops and the buffers that repair may add, the patch adds at most 1,000 cells, moves none
-# and reroutes at most 1,600 nets. Setup and hold keep the team's margins.
+# The goals were set before the first run, when the patched synthesis had 918 gates in the cones of the 16
+# changed and 19 new registers that the release's netlist lacked by structure. With the flops and the
+# buffers that repair may add, the patch adds at most 1,000 cells, moves none and reroutes at most 1,600
+# nets. Setup and hold keep the team's margins.
 [[goal]]
 figure = "cells_added"
 max = 1000

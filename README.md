@@ -116,15 +116,21 @@ the reference model, the case `no_skip` and the unit bench `session_control_tb`.
 the tree in `build/smg_eco/tree`, which the copy's synthesis, bench, coverage and mutants use.
 
 The ECO stages work on the routed database of release 1.2. `eco/insert.tcl` copies the fan-in cones of the 19
-new and 16 changed registers from the patched synthesis into the database, taking every gate whose output the
-release already computes, removes the gates that drive nothing, places the new cells with every release cell
-locked, hangs the new flops on the leaf of the register beside them and in its scan chain, and routes the
-changed nets. `eco/repair.tcl` repairs the extracted block as the release's ECO stage does, holding the release
-cells in its first sizing round, and `eco/threshold.tcl` ends with the change of threshold and puts back the
-release's fill. `signoff/smg_eco.toml` includes the same locked limits and `signoff/smg_common.toml`, names the
-patched synthesis, freezes pins, outline, placement and clock tree against release 1.2's database with the
-removed gates, the new flops and four moved release cells excepted, and sets the ECO's goals. Its mutants are
-drawn from the modules that the change edits.
+new and 16 changed registers from the patched synthesis into the database. A cone stops at a net that a gate of
+the release's netlist computes alike, found by structure or by function, and joins the database's net there.
+Random signatures over 4,096 assignments propose the functional joins, and a join is taken only where the two
+nets agree over every assignment of their cones' sources, which the stage evaluates for cones of at most 24
+sources. Signatures alone proposed joins that gave 11 changed registers a wrong next state in a trial, which
+the sign-off's equivalence check found; `tests/eco/same_function.tcl` keeps a pair that signatures cannot tell
+apart and expects the comparison to refuse it. The stage then removes the gates that drive nothing, places the
+new cells with every release cell locked, hangs the new flops on the leaf of the register beside them and in its
+scan chain, and routes the changed nets. `eco/repair.tcl` repairs the extracted block as the release's ECO stage
+does. It holds the release cells in its first sizing round, may then change only their threshold voltage, which
+keeps each in its place, and sizes them only if a setup miss is still left. `eco/threshold.tcl` ends with the
+change of threshold and puts back the release's fill. `signoff/smg_eco.toml` includes the same locked limits
+and `signoff/smg_common.toml`, names the patched synthesis, freezes pins, outline, placement and clock tree
+against release 1.2's database with the removed gates and the new flops excepted, and sets the ECO's goals. Its
+mutants are drawn from the modules that the change edits.
 
 `eco/common.tcl`, `eco/repair.tcl` and `eco/threshold.tcl` repeat procedures and steps of `flow/eco.tcl`,
 which runs its whole stage when it is sourced. Moving them into a shared file would change an input of release
