@@ -14,7 +14,7 @@ ECO_FINAL_CHECK = env FLOORPLAN_DB=$(FLOORPLAN_DB) FINAL_DB=$(ECO_BUILD)/final.o
 # The netlist is checked under a name of its own, since the scan and four-state benches work in a folder
 # named after it, beside the release's.
 signoff-eco: SIGNOFF_CHECKS_DIR = $(ECO_CHECKS_DIR)
-signoff-eco: eco-finish eco-handoff
+signoff-eco: eco-finish eco-handoff eco-design
 	@rm -rf $(ECO_CHECKS_DIR) && mkdir -p $(ECO_CHECKS_DIR)/netlist
 	@cp $(ECO_BUILD)/final.v $(ECO_NETLIST)
 	@$(signoff_step); \

@@ -64,7 +64,7 @@ endef
 # Both blocks are built first, one stage at a time, and then signed off side by side. With --record the
 # two commands would write runs/signoff.csv at once, so they then run one after the other.
 signoff:
-	@$(MAKE) --no-print-directory finish handoff eco-finish eco-handoff
+	@$(MAKE) --no-print-directory finish handoff eco-finish eco-handoff eco-design
 	@$(MAKE) --no-print-directory -k $(if $(SIGNOFF_ARGS),-j1,-j2 -Otarget) signoff-release signoff-eco
 
 # The sign-off command runs beside the project's own checks. Every step runs to its end even after a
