@@ -756,11 +756,11 @@ Release 1.3
 
 Release 1.3 adds ``session_control`` (see Encoder engines) as an ECO on the
 routed database of release 1.2, so the floorplan, pins, clock tree and power
-grid are those of release 1.2. The figures here are those of eco-p2 and
-signoff-p (record Runs rebuild-p, eco-p1, eco-p2 and signoff-p), whose stages
-were run by hand and are not yet a release run.
+grid are those of release 1.2, and no release cell moved or changed its master.
+The figures here are those of the release run release-e (record Run
+release-e).
 
-The abstract of eco-p2 is byte-identical to that of release 1.2, and the
+The abstract of the ECO block is byte-identical to that of release 1.2, and the
 project's comparison finds its 1,336 pins with their 1,360 shapes and its 761
 obstruction shapes equal. The chip needs no change of floorplan or routing.
 
@@ -780,24 +780,25 @@ test program must follow the new table.
      - yes
    * - 14
      - 505
-     - 514
+     - 516
      - no
    * - 15
      - 504
-     - 512
+     - 510
      - no
    * - 16
      - 504
      - 505
      - yes
 
-The longest chain then takes 514 cycles to load (5.14 us at 100 MHz).
+The longest chain then takes 516 cycles to load (5.16 us at 100 MHz).
 
 The timing at the ports moves, because the patch loads release nets near
-``u_damage`` and the repair resized release cells there. The table gives the
-port slack of eco-p2 less that of release 1.2 in flat timing with the block's
-own port budgets, over every port, as the project's model check read it at each
-corner. A negative figure is less slack.
+``u_damage`` and the core reset's inverter. The table gives the port slack of
+the ECO block less that of release 1.2 in flat timing with the block's own port
+budgets, over every port, as the project's model check read it at each corner
+(``eco/port_slack.py`` on the two model checks' flat tables). A negative figure
+is less slack.
 
 .. list-table::
    :header-rows: 1
@@ -807,33 +808,40 @@ corner. A negative figure is less slack.
      - fast
      - typical
    * - setup at inputs
-     - -10.8 to +2.5
-     - -13.7 to +0.3
-     - -16.2 to +1.1
+     - -117.5 to +2.1
+     - -54.3 to +0.3
+     - -75.4 to +1.7
    * - hold at inputs
-     - -0.4 to +1.7
-     - -1.1 to +1.2
-     - -0.8 to +1.3
+     - -2.2 to +79.9
+     - -2.2 to +40.2
+     - -1.5 to +53.4
    * - setup at outputs, 4 fF
-     - -35.1 to +1.3
-     - -13.8 to +0.7
-     - -21.9 to +0.8
+     - -36.3 to +1.8
+     - -14.3 to +1.8
+     - -23.9 to +1.0
    * - hold at outputs, 4 fF
-     - -2.2 to +5.2
-     - -0.6 to +3.1
-     - -0.9 to +3.9
+     - -0.9 to +4.2
+     - -0.7 to +2.4
+     - -0.9 to +3.0
    * - setup at outputs, 40 fF
-     - -36.3 to +1.4
-     - -13.8 to +0.7
-     - -23.1 to +0.8
+     - -36.2 to +1.8
+     - -14.3 to +1.8
+     - -24.7 to +1.0
    * - hold at outputs, 40 fF
-     - -2.4 to +5.2
-     - -0.6 to +3.0
-     - -1.1 to +3.9
+     - -0.9 to +4.2
+     - -0.7 to +2.3
+     - -0.9 to +3.0
 
-The largest loss is at ``map_valid`` and ``src_ready``, whose clock to output
-at SS is about 35 ps later. ``map_valid`` keeps 104.5 ps of its budget at 4 fF
-and 15.4 ps at 40 fF. The release 1.3 timing models hold the new figures and
+The extremes at the inputs are all at ``evt_data[63]``. The ECO's hold repair,
+which keeps a 7 ps margin on the block's own constraints, put a second delay
+cell, ``hold11432``, between that port and its register
+``u_events.data_pin[63]``, about 117 ps at SS. Its setup slack at SS therefore
+falls from 304.8 to 187.4 ps and its hold slack rises from 59.9 to 139.8 ps.
+Every other input moves by less than 10.1 ps. The largest loss at the outputs is at ``map_valid``
+and ``src_ready``, whose clock to output at SS is about 35 ps later because the
+patch loads the core reset's inverter. ``map_valid`` keeps 103.3 ps of its
+budget at 4 fF and 15.3 ps at 40 fF, against 139.6 and 51.4 ps in release
+1.2. The release 1.3 timing models hold the new figures and
 pass the same comparison with flat timing as release 1.2's. A top that was timed
 with release 1.2's models must be timed again with these.
 

@@ -1,3 +1,114 @@
+Release 1.3
+===========
+
+Release 1.3 of ``smg`` adds the session register ``session_control``, whose
+bit 0, ``no_skip``, stops forced skips for one session from the start of its
+next frame (interface description, section Configuration ring). It is an ECO on
+the routed database of release 1.2. The floorplan, pins, abstract, clock tree,
+power grid and the placement of every release cell are those of release 1.2.
+In run release-e (record Run release-e), from a clean clone with an empty build
+folder, make rebuilt release 1.2, with a netlist and DEF byte-identical to
+those of rebuild-p, and then the ECO, and ``make signoff`` passed every one of
+the project's steps on both blocks:
+
+.. code-block:: text
+
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS smg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release consists of the routed ECO block and the hand-off views that
+``make handoff`` builds from it in ``build/smg_eco/handoff``, in the same set as
+release 1.2's, with the integration notes and the run records. Its LEF abstract
+is byte-identical to release 1.2's.
+
+Changes from release 1.2
+------------------------
+
+- ``session_control`` at ring address 8s + 4, write-only, reset 0. A frame keeps
+  the ``no_skip`` that it started with to its last CTU row. In such a frame no
+  block is a skip candidate, so a block that would have been skipped leaves as
+  forced zero residual, and no SAO-off flag is set. With every
+  ``session_control`` at 0 the block behaves as release 1.2.
+- The patch adds 439 cells (19 flops, 410 gates copied from the patched
+  synthesis and 10 hold buffers), removes 57 gates that no longer drive
+  anything, moves no release cell and reroutes 775 nets. No release cell
+  changed size or threshold voltage.
+- The 19 new flops join scan chains 11, 14, 15 and 16, whose lengths and
+  inversions change (integration notes, section Release 1.3).
+- The ports' timing moves by a few picoseconds, and ``map_valid`` and
+  ``src_ready`` leave up to about 35 ps later at SS, because the patch loads the
+  core reset's inverter (integration notes, section Release 1.3). The timing
+  models are written again from the ECO block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+     - limit or goal
+   * - setup slack, SS
+     - +16.8 ps
+     - +17.0 ps
+     - 0, goal 10 ps
+   * - hold slack, FF
+     - +7.0 ps
+     - +7.0 ps
+     - 0, goal 5 ps
+   * - static drop, VDD and VSS
+     - 1.73% and 2.18%
+     - 1.73% and 2.18%
+     - 3%
+   * - port skew, SS
+     - 27.9 ps
+     - 26.4 ps
+     - 45.45 ps
+   * - die area
+     - 28,490.5 um2
+     - 28,490.5 um2
+     - 28,491 um2
+   * - throughput
+     - 23.998 cycles a block
+     - 23.998 cycles a block
+     - 24
+   * - power on the workload, TT
+     - 56.9 mW
+     - 56.8 mW
+     -
+   * - cells added, moved, nets rerouted
+     - 439, 0, 775
+     -
+     - goals 1,000, 0, 1,600
+
+The power, drop and fakeram timing figures rest on the typical-only fakeram
+views and are estimates.
+
+Open items in release 1.3
+-------------------------
+
+The pending list is empty. These remain, with those of release 1.2 below:
+
+- Four of the ECO's mutants survive, 28 of 30 and 18 of 20 in control being
+  caught. Three change no output under any stimulus that the interface
+  description allows, and one leaves uncleared a threshold copy that only rows
+  of invalid blocks read. Cases n15 and n16, which
+  catch a wrong queue entry in the damage list's busy check, depend on the exact
+  cycle of the burst ahead of them, and the checks of queue entries 1 and 2
+  have no case of their own.
+- A probe of the damage unit's timing, run on the patched tree's bench and not
+  kept, found that a list committed 8 to 10 cycles ahead of its frame's first
+  beats, behind a burst of stores and widenings, can be dropped as late. The
+  interface description (section Damage lists) allows a commit until eight
+  cycles ahead. The frame is then taken as wholly damaged, which loses its skips
+  but never skips a damaged block. Release 1.2 behaves the same. No test holds
+  this miss yet, and the bench's own events leave at least 12 cycles.
+- The top testbench skips the expected map beats of a phase that have not
+  appeared when a core reset starts, so the map of the rows just before a reset
+  is not checked.
+- The patch loads the core reset's inverter ``_51352_``, which also gates
+  ``map_valid`` and the ready outputs. A tap on another branch of the reset was
+  not tried.
+
 Release 1.2
 ===========
 

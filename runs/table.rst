@@ -512,5 +512,85 @@ estimates.
      -
      - 0
      - 9,674.9
+   * - cone-r1
+     - 2026-12-24
+     - working tree on c748bb7
+     - ECO insertion by signature joins, equiv fail (11 registers)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - cone-r2
+     - 2026-12-24
+     - working tree on c748bb7
+     - ECO insertion script to scan stitching, SplitMix64 signatures, equiv fail (15 registers)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cone-r3
+     - 2026-12-24
+     - working tree on c748bb7
+     - the same, joins decided over at most 16 sources, equiv pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cone-r4
+     - 2026-12-24
+     - working tree on c748bb7
+     - the same, at most 20 sources, equiv pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - cone-r5
+     - 2026-12-24
+     - working tree on c748bb7
+     - the same, at most 24 sources, equiv pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-r
+     - 2026-12-24
+     - 4f80020
+     - ECO of release 1.3 through make, 8 threads, on rebuild-p
+     - +16.8
+     - 0
+     - +7.0
+     -
+     - 0
+     - 9,629.0
+   * - signoff-r
+     - 2026-12-24
+     - 9125118 with signoff-r's rows
+     - sign-off of eco-r with --record, SIGNOFF FAIL (two pending rows left with nothing to hold)
+     - +16.8
+     - 0
+     - +7.0
+     -
+     - 0
+     - 9,629.0
+   * - release-e
+     - 2026-12-24
+     - c748bb7 to 2b4c243
+     - release 1.2 and the ECO from an empty build folder, make signoff, SIGNOFF PASS smg and smg_eco
+     - +16.8
+     - 0
+     - +7.0
+     -
+     - 0
+     - 9,629.0
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o), ``eco_p.rst`` (rebuild-p, eco-p1, eco-p2, eco-q, signoff-p1, signoff-p2).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o), ``eco_p.rst`` (rebuild-p, eco-p1, eco-p2, eco-q, signoff-p1, signoff-p2), ``eco_r.rst`` (cone-r1 to cone-r5, eco-r, signoff-r), ``release_e.rst`` (release-e).

@@ -30,41 +30,40 @@ timing models from release 1.1 (b5b0bcb, release-c) ([their record](runs/model_o
 from an empty build folder (run rebuild-p) gave every figure of signoff-m again, with all fourteen steps passed
 and `SIGNOFF PASS smg: 29 passed`, in about 126 minutes ([the record](runs/eco_p.rst)).
 
-Release 1.3, with `session_control`, is built and routed but not released. On the ECO database of run eco-p2,
-whose stages were run by hand at 6 threads and which `make eco-finish eco-handoff` at 8 threads rebuilt
-byte for byte (run eco-q), its configuration gave `SIGNOFF OPEN smg_eco: 28 passed; open:
-goals` (run signoff-p2), and the project's 16 scripts of its sign-off, each with its bad inputs, passed on
-eco-p2 when run by hand. Two of its own goals are missed and stand in `signoff/pending`: four release cells
-moved where the goal is none, and 1,698 nets rerouted against at most 1,600. The release run of 1.3, from a
-clean checkout with an empty build folder through make, has not been made.
+Release 1.3, with `session_control`, is built, routed and signed off as an ECO on release 1.2's database
+([the release note](doc/release.rst)). In run release-e, from a clean clone with an empty build folder, make
+rebuilt release 1.2 with netlist and DEF byte-identical to rebuild-p's and then the ECO, and `make signoff` on
+2b4c243 passed all fourteen steps of release 1.2 and all seventeen of the ECO, with `SIGNOFF PASS smg: 29
+passed` and `SIGNOFF PASS smg_eco: 30 passed`. The ECO adds 439 cells, moves no release cell and reroutes 775
+nets, against its goals of 1,000, none and 1,600. ([The record](runs/release_e.rst).)
 
 The release 1.2 figures below are those of its database, recorded by run signoff-m on b77d1c8 in
 `runs/signoff.csv` ([its record](runs/eco_threshold.rst)), which release-d's and rebuild-p's record checks
-matched, unless a row names another run. The release 1.3 figures are those of signoff-p2. The runs are in [the
-run table](runs/table.rst).
+matched, unless a row names another run. The release 1.3 figures are those of signoff-r on eco-r
+([its record](runs/eco_r.rst)), which release-e's record check matched. The runs are in [the run table](runs/table.rst).
 
 | target | specification | release 1.2 | release 1.3 (ECO) | run |
 | --- | --- | --- | --- | --- |
-| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | 55,627 after synthesis, 62,895 placed | signoff-m, signoff-p2 |
+| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | 55,627 after synthesis, 62,407 placed | signoff-m, eco-r |
 | `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | 32 | [the sizing record](runs/lanes.rst) |
-| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | 23.998 cycles a block | signoff-m, signoff-p2, workload run |
+| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | 23.998 cycles a block | signoff-m, signoff-r, workload run |
 | classification latency | at most 11 cycles | 9 to 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`), in the tree and its copy |
 | validity read | one cycle | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`), in the tree and its copy |
-| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | signoff-m, signoff-p2 |
+| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | signoff-m, signoff-r |
 | starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | the floorplan of release 1.2 | place-k |
-| outline | 1.4 tall to 1 wide | 1.398 | 1.398 | signoff-m, signoff-p2 |
-| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 514 | place-k, eco-p2 |
-| SLVT share | at most 32% | 0.4% | 0.4% | eco-m, eco-p2 |
-| setup at SS | no negative slack | +17.0 ps | +16.0 ps | signoff-m, signoff-p2 |
-| hold at FF | no negative slack | +7.0 ps | +6.9 ps | signoff-m, signoff-p2 |
-| port skew | at most 45.45 ps | 26.4 ps | 27.3 ps | signoff-m, signoff-p2 |
-| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | 1.73% VDD, 2.18% VSS | signoff-m, signoff-p2 |
-| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | passes the same check | signoff-m, eco-p2 |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | 99.8% of lines, 98.9% of branches | signoff-m, signoff-p2 |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 18 of 20, drawn in the edited modules | signoff-m, signoff-p2 |
-| ECO cells added | at most 1,000 (goal) |  | 942 | signoff-p2 |
-| ECO cells moved | none (goal) |  | 4, pending | signoff-p2 |
-| ECO nets rerouted | at most 1,600 (goal) |  | 1,698, pending | signoff-p2 |
+| outline | 1.4 tall to 1 wide | 1.398 | 1.398 | signoff-m, signoff-r |
+| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 516 | place-k, eco-r |
+| SLVT share | at most 32% | 0.4% | 0.4% | eco-m, eco-r |
+| setup at SS | no negative slack | +17.0 ps | +16.8 ps | signoff-m, signoff-r |
+| hold at FF | no negative slack | +7.0 ps | +7.0 ps | signoff-m, signoff-r |
+| port skew | at most 45.45 ps | 26.4 ps | 27.9 ps | signoff-m, signoff-r |
+| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | 1.73% VDD, 2.18% VSS | signoff-m, signoff-r |
+| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | 3.088 to 3.089 mW and 3.091 to 3.099 mW | signoff-m, release-e |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | 100% of lines, 99.6% of branches | signoff-m, signoff-r |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, drawn in the edited modules | signoff-m, release-e |
+| ECO cells added | at most 1,000 (goal) |  | 439 | signoff-r |
+| ECO cells moved | none (goal) |  | 0 | signoff-r |
+| ECO nets rerouted | at most 1,600 (goal) |  | 775 | signoff-r |
 
 Figures that time the fakeram paths rest on its typical-only Liberty view with a 10% derate, and the power,
 macro power and drop figures on that view's power, so all of them are estimates.
@@ -87,13 +86,23 @@ a load of the pending-flush register at a row error while CTU row 0 is expected,
 reloads before its flush block reads it (`smg_stream_in`), and the validity clear's busy flag in a window where
 the order of a clear and an event is free (`smg_validity`).
 
-The ECO's configuration draws its mutants in the four modules that the change edits, and five of them survive.
+The ECO's configuration draws its mutants in the four modules that the change edits, and four of them survive.
 Three are the release's kind: the second skid entry loaded while nothing reads it, and the pending-flush load
 and the row-start condition of `smg_stream_in`, each changing no output under any stimulus that the interface
 description allows. The threshold copy of a session that has not started a frame since a core reset is left
-uncleared, but it is read only by rows whose blocks are all invalid. One, a wrong session index in the damage
-list's busy check (`smg_damage`), can be seen at the ports, but only with a merge queued behind a store at the
-cycle of the list check, and no test for it has been written.
+uncleared, but it is read only by rows whose blocks are all invalid. A fifth, a wrong queue entry in the damage
+list's busy check (`smg_damage`), survived signoff-r and is caught in release-e by case n16, which holds a list's
+write in entry 0 of the queue at the list check while entry 2 holds another session. Its sibling n15 does the
+same for entry 3. Both cases depend on the exact cycle of the burst ahead of them, and a change of latency in the
+event or frame-start path could move the write to another entry while the case still passes. A mutant of the
+check of entry 1 or 2 alone has no case.
+
+A probe of the damage unit's timing on the patched tree's bench, not kept, found that a list committed 8 to 10
+cycles ahead of its frame's first beats, behind a burst of stores and widenings, can be dropped as late, where
+the interface description (section Damage lists) lets a commit take part until eight cycles ahead. The frame is
+then taken as wholly damaged, so its skips are lost but no damaged block is skipped. Release 1.2 behaves the
+same. No test holds this miss yet. The bench's own events leave at least 12 cycles, and only the case n15 of
+release 1.3 sets a shorter settle time.
 
 The top testbench skips the expected map beats of a phase that have not appeared when a core reset starts, so
 the map of the rows just before a reset is not checked. The cases of release 1.3 that catch mutants therefore
@@ -149,7 +158,7 @@ check-release`), which fails on any instance or view of the withdrawn `fakeram_2
 It runs before every floorplan, and `tests/check_release_bad.sh` shows it failing on a bad input.
 
 `make handoff` also builds the same views of release 1.3 in `build/smg_eco/handoff`, and compares its abstract
-with release 1.2's, pin by pin and obstruction by obstruction. On eco-p2 the two abstracts are byte-identical.
+with release 1.2's, pin by pin and obstruction by obstruction. On release-e the two abstracts are byte-identical.
 
 ## Building and testing
 
