@@ -6,8 +6,8 @@ bit 0, ``no_skip``, stops forced skips for one session from the start of its
 next frame (interface description, section Configuration ring). It is an ECO on
 the routed database of release 1.2. The floorplan, pins, abstract, clock tree,
 power grid and the placement of every release cell are those of release 1.2.
-In run release-e (record Run release-e), from a clean clone with an empty build
-folder, make rebuilt release 1.2, with a netlist and DEF byte-identical to
+Release 1.3 is commit 71ace6b. In run release-e (record Run release-e), from a
+clean clone with an empty build folder, make rebuilt release 1.2, with a netlist and DEF byte-identical to
 those of rebuild-p, and then the ECO, and ``make signoff`` passed every one of
 the project's steps on both blocks:
 
@@ -15,6 +15,16 @@ the project's steps on both blocks:
 
    SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS smg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+From a clean checkout of 71ace6b, with the build folder holding those results,
+``make handoff`` found every view current, and
+``signoff run signoff/smg_eco.toml --release`` and
+``signoff run signoff/smg.toml --release`` ended with the verdicts below.
+
+.. code-block:: text
+
+   SIGNOFF PASS smg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The release consists of the routed ECO block and the hand-off views that
 ``make handoff`` builds from it in ``build/smg_eco/handoff``, in the same set as

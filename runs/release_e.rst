@@ -26,6 +26,9 @@ stamps a stage by the content of its inputs, rebuilt only what a pull changed.
    * - 4
      - 2b4c243
      - ``make signoff``: the ECO's ``design.json`` built; every step passed
+   * - 5
+     - 71ace6b
+     - ``make handoff`` and ``signoff run ... --release`` on both configurations
 
 Release 1.2's stages took 4,982 s (route 2,088 s, its ECO stage 1,077 s).
 While the release's ECO stage was in detailed routing, the insertion of eco-r
@@ -74,3 +77,18 @@ The ports' slack change in the integration notes (section Release 1.3) is
 ``eco/port_slack.py`` on the flat tables of step 4's two model checks. The
 largest change, 117.5 ps less setup slack at ``evt_data[63]``, is a delay cell
 that the ECO's hold repair put between that port and its register.
+
+Step 5 ran on 71ace6b, which adds only records and documents to 2b4c243. make
+copied the patched tree again, as its content stamp covers every committed
+file, and wrote the ECO's added case and ``design.json`` again. No stage or
+view was rebuilt. The two release runs of the sign-off
+command ran side by side at ``-j 4`` and took about 30 minutes. Each record
+check matched all 16 items of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS smg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

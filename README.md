@@ -35,7 +35,10 @@ Release 1.3, with `session_control`, is built, routed and signed off as an ECO o
 rebuilt release 1.2 with netlist and DEF byte-identical to rebuild-p's and then the ECO, and `make signoff` on
 2b4c243 passed all fourteen steps of release 1.2 and all seventeen of the ECO, with `SIGNOFF PASS smg: 29
 passed` and `SIGNOFF PASS smg_eco: 30 passed`. The ECO adds 439 cells, moves no release cell and reroutes 775
-nets, against its goals of 1,000, none and 1,600. ([The record](runs/release_e.rst).)
+nets, against its goals of 1,000, none and 1,600. Release 1.3 is commit 71ace6b: from a clean checkout of it,
+with release-e's results in the build folder, `make handoff` found every view current, and `signoff run
+signoff/smg_eco.toml --release` and `signoff run signoff/smg.toml --release` ended with `SIGNOFF PASS smg_eco: 30
+passed` and `SIGNOFF PASS smg: 29 passed` ([the record](runs/release_e.rst)).
 
 The release 1.2 figures below are those of its database, recorded by run signoff-m on b77d1c8 in
 `runs/signoff.csv` ([its record](runs/eco_threshold.rst)), which release-d's and rebuild-p's record checks
@@ -178,8 +181,9 @@ its end:
   on a cut link, a lone inverter, exchanged outputs and a short chain report (`tests/scan/chain_ends_bad.sh`).
 - for release 1.3, the patched copy of the tree with its added case (`make eco-design`), `signoff run
   signoff/smg_eco.toml --only lock,design,bench,coverage,mutants`, and the copy's unit, ring and four-state
-  benches with the check that its reference model writes the eleven cases of release 1.2 byte for byte
-  (`make eco-test`).
+  benches with the check that its reference model writes the eleven cases of release 1.2 byte for byte,
+  and the ECO insertion's cone comparison on a pair of nets that random signatures cannot tell apart
+  (`tests/eco/same_function.tcl`), all in `make eco-test`.
 
 `make signoff` rebuilds every stage to GDS (synthesis, floorplan, placement, clock tree, global and detailed
 route, the ECO stage and finish) and the hand-off views, runs the whole sign-off command and then the
