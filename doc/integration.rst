@@ -248,7 +248,7 @@ held low in functional operation.
        registers, and the validity store, which it clears
      - every ready output and ``map_valid`` fall two ``clk`` edges after
        ``rst_n`` falls, the ring keeps forwarding bytes, and writes to this
-       node are dropped
+       node other than to ``ring_status`` are dropped
      - the core leaves reset at the fourth ``clk`` edge, clears the validity
        store in 256 cycles and then raises ``src_ready``, ``ref_ready`` and
        ``evt_ready``
@@ -259,21 +259,22 @@ held low in functional operation.
        receive no byte, while the core and its streams keep running
      - the node takes bytes again from the third ``cfg_clk`` rising edge
 
-A start from ``rst_n`` thus takes about 260 ``clk`` cycles (236 ns) to the first
-pixel beat. A core reset returns the session registers to their reset values
-(width 240 blocks, height 135 blocks, threshold 0), and the ring master must
-write them again after every core reset. It writes them once ``ring_status`` bit
-1 (core in reset) reads 0, because a write that reaches the node while that bit
-is set is dropped and sets the sticky ``overrun`` bit. Writes that arrive later
-wait in the node's queue until the core takes them, which it starts 63 ``clk``
-cycles after it leaves reset.
+The first pixel beat can thus be taken at the 262nd ``clk`` edge after
+``rst_n`` rises, about 238 ns later. A core reset returns the session
+registers to their reset values (width 240 blocks, height 135 blocks,
+threshold 0), and the ring master must write them again after every core
+reset. It writes them once ``ring_status`` bit 1 (core in reset) reads 0,
+because a write to them that reaches the node while that bit is set is dropped
+and sets the sticky ``overrun`` bit. Writes that arrive later wait in the node's
+queue until the core takes them, which it starts 63 ``clk`` cycles after it
+leaves reset.
 
 After a core reset each pixel stream discards beats up to its first first-of-row
 marker, and no session has a frame in progress. The senders should therefore
 start every session with CTU row 0 of a new frame. With the validity store
 empty, no block is skipped or coded at zero residual until completion events
-have set its valid bits again. The exact rules and cycle counts are in the
-interface description, sections Resets and Pixel streams.
+have set its valid bits again. The exact rules and cycle counts are in the interface description,
+sections Resets and Pixel streams.
 
 Port budgets
 ------------
@@ -383,13 +384,17 @@ coded normally throughout.
 Rectangles and commits name the frame that they belong to. A frame uses its
 damage list only when the list is committed at least eight cycles before the
 frame's first beat has been accepted on both pixel streams. Each session holds
-two lists, those of the frame in progress and of the next frame. A list sent
-before the session's previous frame has started therefore marks its frame fully
-damaged. A frame without its own committed list, or whose list arrives too late
-or too early, is fully damaged, and none of its blocks is skipped. A ninth or
-later rectangle for a frame widens the eighth to the bounding box of both. A
-loss or completion event takes effect for the blocks whose first beats on both
-pixel streams are accepted after ``evt_ready`` has risen again after the event.
+two lists, one for even and one for odd frame numbers, which serve the frame in
+progress and the next frame. A list sent before the session's previous frame
+has started is stored only while its buffer is free, and otherwise marks its
+frame fully damaged. When a frame starts, a stored list of a frame 2 to 7
+frames after it is freed, and that frame is marked fully damaged. A frame
+without its own committed list, or whose list arrives too late or too early, is
+fully damaged, and none of its blocks is skipped. A ninth or later rectangle
+for a frame is merged into the eighth, which takes the smaller x0 and y0 and
+the larger x1 and y1 of the two. A loss or completion event takes effect for
+the blocks whose first beats on both pixel streams are accepted after
+``evt_ready`` has risen again after the event.
 
 The map sink may drop ``map_ready`` at any time, and backpressure on the map
 stops both pixel streams once the output queue cannot take the beats that the
@@ -774,8 +779,10 @@ release 1.3 and two changes of behavior at the event port. The figures here are
 those of its release run rel-y (record Runs base-t to rel-y, in ``runs/``),
 which the sign-off command did not pass (hold at FF +2.4 ps against the goal of
 +5 ps). The release database is that of run rel-z, which rebuilt the ECO stage
-and after on commit 17e8a5b and passed (release note, Release 2.0); its floorplan,
-pins, chains and clock tree are rel-y's.
+and after on commit 17e8a5b and passed the sign-off command. Release 2.0 is not
+signed off while the target check stays open on its starting utilization
+(release note, Release 2.0). Its floorplan, pins, chains and clock tree are
+rel-y's.
 
 The floorplan, the outline, the macro places, the pins and the power grid are
 those of release 1.3. The project's drop-in comparison
@@ -786,14 +793,16 @@ in the place of release 1.3 with no change of floorplan or routing.
 What changes for the chip:
 
 - Events (interface description, section Event stream). Rectangles and commits
-  are accepted at one a cycle while fewer than four accepted rectangles wait for
-  their damage list writes, so a long run of rectangles is accepted at four in
-  eleven cycles at ``LANES`` = 32, with ``evt_ready`` low while four wait. In
-  release 1.3 the event stages stalled behind the list writes instead. A commit
-  now takes part in its frame until eight cycles ahead of the frame's first
-  beats, as the interface description says; in releases 1.2 and 1.3 a commit
-  8 to 10 cycles ahead, behind a burst of stores and widenings, could be
-  dropped as late, and its frame was then taken as wholly damaged.
+  are accepted at one a cycle while fewer than three accepted rectangles wait
+  for their damage list writes, on every other cycle while three wait, and not
+  while four wait, so a long run of rectangles is accepted at about four in
+  eleven cycles at ``LANES`` = 32. A frame start holds the event queue for one
+  cycle, in which a run of events is refused. In release 1.3 the event stages
+  stalled behind the list writes instead. A commit now takes part in its frame
+  until eight cycles ahead of the frame's first beats, as the interface
+  description says; in releases 1.2 and 1.3 a commit 8 to 10 cycles ahead,
+  behind a burst of stores and widenings, could be dropped as late, and its
+  frame was then taken as wholly damaged.
 - Scan chains. The chains are stitched again by clock leaf once the tree is
   built, so every core chain changes its flops and its length. The table gives
   the chains of the release database (``reports/scan_chains_final.txt``),

@@ -183,10 +183,10 @@ on the first beat of each CTU row and low otherwise. The source sideband
 ``src_dest_slot``) is sampled on the beat with ``src_first`` and applies to the
 whole CTU row. Sessions interleave only at CTU row boundaries. A CTU row with
 ``src_ctu_row`` = 0 starts a new frame, and only that row takes ``src_frame``.
-Every other CTU row belongs to the session's frame in progress, also after that
-frame's last CTU row, and takes its frame number, geometry, threshold,
-``no_skip`` and damage list. ``src_slot`` and ``src_dest_slot`` are taken for
-every CTU row.
+Frame numbers may skip. Every other CTU row belongs to the session's frame in
+progress, also after that frame's last CTU row, and takes its frame number,
+geometry, threshold, ``no_skip`` and damage list. ``src_slot`` and
+``src_dest_slot`` are taken for every CTU row.
 
 The two streams are joined in order, beat for beat. The source and reference
 streams are accepted independently, and either may run up to two beats ahead of
@@ -233,9 +233,14 @@ first > last covers nothing.
 
 ``evt_ready`` falls after every accepted loss or completion and stays low until
 its updates have been written to the validity store. Rectangles and commits are
-accepted at one a cycle while fewer than four accepted rectangles wait to be
-written to their damage list or discarded. At ``LANES`` = 32 each waits at least
-nine cycles, so a longer run of rectangles is accepted at four in eleven cycles.
+accepted at one a cycle while fewer than three accepted rectangles wait to be
+written to their damage list or discarded, on every other cycle while three
+wait, and not while four wait. A frame start holds the event queue for one
+cycle, so a run of back-to-back events is refused for one cycle at the 7th
+``clk`` edge (``LANES`` = 32) or the 5th (``LANES`` = 64) after the later of the
+frame's first beats is accepted. At ``LANES`` = 32 each rectangle waits at least
+nine cycles, so a longer run of rectangles is accepted at about four in eleven
+cycles.
 
 Map stream
 ----------
@@ -352,16 +357,19 @@ reset there is no frame in progress, and every f counts as ahead.
    * - buffer f mod 2 holds another frame
      - discarded; frame f is marked fully damaged
    * - a ninth or later rectangle for frame f
-     - the eighth rectangle becomes the bounding box of itself and the new one
+     - the eighth rectangle takes the smaller x0 and y0 and the larger x1 and y1
+       of itself and the new one
    * - a rectangle for frame f after its commit
      - discarded; frame f is marked fully damaged
 
 When frame f starts (the first beat of its CTU row 0 is joined), the frame uses
 buffer f mod 2 if that buffer holds frame f with its commit and f is not marked
-fully damaged. Otherwise every block of the frame is damaged. The mark on f is
-cleared as the frame starts. A buffer is freed when the session's next frame
-starts, and a buffer that holds a frame other than the one starting or the one
-after it is freed too.
+fully damaged. Otherwise every block of the frame is damaged. As frame f
+starts, the marks of f and of every frame that is not 1 to 7 frames after f are
+cleared. A buffer is freed when the session's next frame starts, and a buffer
+that holds a frame other than the one starting or the one after it is freed
+too, and a frame 2 to 7 frames ahead whose buffer is freed in this way is
+marked fully damaged.
 
 A commit takes part in the frame when it is accepted at least eight cycles
 before the frame's first beat has been accepted on both pixel streams, and does
@@ -399,7 +407,7 @@ progress F, (F - f) mod 16 <= 7, and, while the session's barrier B is active,
 sets B to F + 1, so completions of frames that started before the loss are
 dropped. A frame G that starts with a new geometry sets B to G, and the first
 frame after a core reset counts as a new geometry. The barrier lapses when a
-frame starts seven frames after B, from which point the first rule alone drops
+frame starts 7 to 15 frames after B, from which point the first rule alone drops
 every frame before B. Before its first frame after a core reset a session drops
 every completion, and a loss sets no barrier.
 
@@ -432,8 +440,10 @@ unchanged. A read request to this node leaves as a read response, its header's
 operation set to 11 and its data byte replaced by the register's value. A write
 to this node enters a four-entry queue. Writes cross to the core one at a time.
 A write that finds the queue full, or arrives while the core is in reset, is
-dropped and sets the sticky ``overrun`` bit. Writes to addresses that the map
-below does not list are dropped once they reach the core.
+dropped and sets the sticky ``overrun`` bit. A write to ``ring_status`` acts in
+the node as its data byte is taken. It does not enter the queue and is never
+dropped. Writes to addresses that the map below does not list are dropped once
+they reach the core.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +506,8 @@ below does not list are dropped once they reach the core.
      - 0
      - bit 0 ``realigned``, bit 1 ``bad_event``, bit 2 ``late_list``
 
-The session registers are write-only and read as 0. They take effect for a
+The session registers are write-only and read as 0. Reads of addresses and
+bits that the map does not list return 0. They take effect for a
 session at the start of its next frame, when the first beat of its CTU row 0 is
 joined, the two threshold bytes together. A frame keeps the values that it
 started with to its last CTU row, and a row 0 that arrives early starts a new
@@ -546,9 +557,9 @@ Resets
        reset, two ``clk`` edges after the reset synchronizer asserts; the
        pipeline, the map queue, the damage lists, the sessions and their
        registers return to reset values; the validity store is cleared in 256
-       cycles; a write crossing to the core is lost, writes that reach the ring
-       node while ``ring_status`` bit 1 is set are dropped, and writes waiting in
-       the queue cross after the reset
+       cycles; a write crossing to the core is lost, writes other than to
+       ``ring_status`` that reach the ring node while its bit 1 is set are
+       dropped, and writes waiting in the queue cross after the reset
    * - ``cfg_rst_n`` alone
      - the ring node returns to idle and ``cfg_dout_valid`` is low; the writes
        waiting in the queue are abandoned, and a write crossing to the core
@@ -558,10 +569,11 @@ Resets
 
 The core leaves reset at the fourth ``clk`` edge after ``rst_n`` rises, then
 clears the validity store, and raises ``src_ready``, ``ref_ready`` and
-``evt_ready`` when the clear is done. A beat offered in the first cycle with
-ready high is accepted. The ring node takes bytes again from the third
-``cfg_clk`` rising edge after ``cfg_rst_n`` rises. No port accepts a transfer
-while the logic behind it is in reset.
+``evt_ready`` when the clear is done, so that the first transfer can take
+place at the 262nd ``clk`` edge after ``rst_n`` rises. A beat offered in the
+first cycle with ready high is accepted. The ring node takes bytes again from
+the third ``cfg_clk`` rising edge after ``cfg_rst_n`` rises. No port accepts a
+transfer while the logic behind it is in reset.
 
 Latency and throughput
 ----------------------

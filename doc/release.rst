@@ -4,12 +4,18 @@ Release 2.0
 Release 2.0 of ``smg`` is the next tape-out of the block and takes the place of
 release 1.3 in the chip. It has the function of release 1.3 from one source
 tree, built from synthesis, with the late commit of release 1.3 fixed, and it
-recovers most of release 1.3's hold-fix cells and part of its power. Release
-2.0 is signed off by run rel-z below. In run rel-y (record Runs base-t to rel-y), ``make
-signoff SIGNOFF_ARGS=--record`` on a clean checkout of 532c0c8, in a build
-folder that had begun empty for a0bd775 and held its stages from synthesis to
-detailed route and the ECO stage of 9418339, found those stages current by
-their content, rebuilt the final stage and the hand-off views, and passed every
+recovers most of release 1.3's hold-fix cells and part of its power.
+
+Release 2.0 is not signed off while the pending item ``targets.utilization``
+stands. Its starting utilization is 50.77% of the core against the
+specification's 52%, because the outline of release 1.3 is held so that release
+2.0 is a drop-in replacement for it (see Open items in release 2.0).
+
+In run rel-y (record Runs base-t to rel-y), ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of 532c0c8, in a build folder that
+had begun empty for a0bd775 and held its stages from synthesis to detailed
+route and the ECO stage of 9418339, found those stages current by their
+content, rebuilt the final stage and the hand-off views, and passed every
 one of the project's steps with their bad inputs, the drop-in comparison with
 release 1.3's abstract included, with the target check open on the starting
 utilization (see Open items), but the sign-off command ended:
@@ -30,10 +36,10 @@ on a clean checkout of 17e8a5b with rel-y's build folder rebuilt the ECO stage
 and everything after it, passed every project step with its bad inputs (the
 target check open as above) and ended ``SIGNOFF PASS smg: 28 passed``, with setup
 at +15.6 ps, hold at +6.0 ps, 2,415 hold-fix cells, 9,100.4 um2 and 50.84 mW
-(an estimate). Release 2.0 is therefore commit 17e8a5b, signed off by that run.
-``make handoff`` and ``signoff run signoff/smg.toml --release`` were not run on
-it in this session, and no single run of 17e8a5b from an empty build folder was
-made; both remain open.
+(an estimate). Release 2.0 is therefore commit 17e8a5b, not signed off while
+the target check stays open. ``make handoff`` and ``signoff run
+signoff/smg.toml --release`` were not run on it in this session, and no
+single run of 17e8a5b from an empty build folder was made; both remain open.
 
 Changes from release 1.3
 ------------------------
@@ -46,8 +52,8 @@ Changes from release 1.3
   widenings, is no longer dropped (case n17, runs late-1 and late-2), and a
   commit taken in the cycle after a loss or completion no longer waits behind
   that event's validity update (review R22, case n22). At most four rectangles
-  wait for their list writes, and a long run of rectangles is accepted at four
-  in eleven cycles. No pixel stream is held: the workload stays at 23.998 cycles
+  wait for their list writes, and a long run of rectangles is accepted at about
+  four in eleven cycles. No pixel stream is held: the workload stays at 23.998 cycles
   a block.
 - Clock gates on about 2,470 rarely loaded registers (53 gates), from the
   register power of power-t.

@@ -238,10 +238,11 @@ Clocks
      - 300 ps / 8 ps
 
 ``clk`` and ``cfg_clk`` are asynchronous. The ring cannot be stalled, and one
-four-phase exchange takes about six ring cycles, so writes to this node first
-enter a four-entry queue in the ring domain. They cross one at a time through a
-request and acknowledge pair of two-flop synchronizers. The core captures the
-data, held in a register without reset, when its synchronized request rises.
+four-phase exchange takes about six ring cycles, so writes to this node, other
+than to ``ring_status``, first enter a four-entry queue in the ring domain.
+They cross one at a time through a request and acknowledge pair of two-flop
+synchronizers. The core captures the data, held in a register without reset,
+when its synchronized request rises.
 Status bits cross to the ring domain through two-flop synchronizers, each bit on
 its own, since each is a level that is read alone.
 
@@ -291,9 +292,10 @@ none, because no ASAP7 scan flop has an asynchronous reset.
 A core reset alone returns the core registers and sessions to idle, empties the
 pipeline and the map queue, and clears the validity store in 256 cycles, with
 every input stream held not ready. Configuration writes that reach the ring
-meanwhile are dropped, the write crossing at the reset is lost, and queued writes
-cross after it. A ring reset alone returns the ring node to idle and abandons
-the writes in its queue, while a write already crossing completes. The core is
+meanwhile are dropped, except those to ``ring_status``. The write crossing at
+the reset is lost, and queued writes cross after it. A ring reset alone
+returns the ring node to idle and abandons the writes in its queue, while a
+write already crossing completes. The core is
 not reset by it. The first edges at which each domain takes transfers again are
 given in the interface description.
 
@@ -350,8 +352,9 @@ validity banks form a block of two rows of two facing pairs in the north-east
 corner. Each pair is mirrored so that both pin edges face a shared channel that
 holds the address, data and hold logic. The line buffer stands on the east edge
 below them, next to the packer and the map pins, and the damage list on the
-north edge west of them, next to the event pins. Clock, reset and scan pins use
-the south edge.
+north edge west of them, next to the event pins. ``clk``, ``rst_n``, the test
+controls and the scan pins use the south edge, and ``cfg_clk`` and
+``cfg_rst_n`` the north edge with the ring.
 
 Signals route on M1 to M7. Every third M7 track, evenly spaced across the block,
 carries a routing blockage for the chip's nets. M8 and M9 carry only the power

@@ -11,9 +11,10 @@ reference validity bits and two `fakeregfile_128x64` the line buffer and the dam
 Main builds release 2.0, the next tape-out, from synthesis in one source tree: `rtl/`, `model/`, `tests/cases/`
 and `tb/` hold the function of release 1.3 with its late commit fixed, and the flow builds the block in
 `build/smg`. Release 2.0 takes the place of release 1.3 in the chip, and its abstract keeps release 1.3's pins
-and obstructions. It is signed off by `make signoff` in run rel-z (see Status). Releases 1.2 (commit 8f4963d) and 1.3 (commit 71ace6b)
-are the signed-off releases; release 1.3 added the session register `session_control` as a functional ECO on the
-routed database of release 1.2, and `make signoff` on a checkout of 71ace6b rebuilds both.
+and obstructions. It is not signed off while the target check stays open on its starting utilization (see
+Status). Releases 1.2 (commit 8f4963d) and 1.3 (commit 71ace6b) are the signed-off releases; release 1.3 added
+the session register `session_control` as a functional ECO on the routed database of release 1.2, and
+`make signoff` on a checkout of 71ace6b rebuilds both.
 
 ![routed layout of run rel-y](runs/rel_y.png)
 
@@ -24,11 +25,13 @@ that covers each in [the review table](doc/design_review.rst).
 
 ## Status
 
-Release 2.0 is signed off by `make signoff` in run rel-z on commit 17e8a5b, with its records in the commit
-after it: `SIGNOFF PASS smg: 28 passed`, with setup at +15.6 ps at SS and hold at +6.0 ps at FF, 2,415 hold-fix
-cells, 9,100.4 um2 of cells and 50.84 mW on the workload (an estimate), and every one of the project's 20 steps
-passed with its bad inputs, the drop-in comparison with release 1.3's abstract included; the target check stays
-open on the starting utilization (the pending item `targets.utilization`). `make handoff` and
+Release 2.0 is not signed off while the pending item `targets.utilization` stands. Its starting utilization is
+50.77% of the core against the specification's 52%, because the outline of release 1.3 is held so that release
+2.0 is a drop-in replacement for it, and the project's target check stays open on that figure. In run rel-z on
+commit 17e8a5b, with its records in the commit after it, `make signoff` ended with `SIGNOFF PASS smg: 28 passed`,
+with setup at +15.6 ps at SS and hold at +6.0 ps at FF, 2,415 hold-fix cells, 9,100.4 um2 of cells and 50.84 mW
+on the workload (an estimate), and every one of the project's 20 steps passed with its bad inputs, the drop-in
+comparison with release 1.3's abstract included and the target check with its one pending item. `make handoff` and
 `signoff run signoff/smg.toml --release` were not run on it. Its build folder began empty for a0bd775, which
 built synthesis to detailed route, and the ECO stage and everything after it were rebuilt on 17e8a5b; no single
 run of 17e8a5b from an empty build folder was made. The run before it, rel-y, failed the hold goal at +2.4 ps,
@@ -86,7 +89,7 @@ rel-y's sign-off run, recorded in `runs/signoff.csv`, unless a row names another
 | validity read | one cycle | one cycle | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`), in the tree and its copy |
 | die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | 28,490.5 um2, the same outline | signoff-m, signoff-r, rel-y |
 | starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | the floorplan of release 1.2 | 50.77% (open, the outline of release 1.3 held) | place-k, rel-y |
-| outline | 1.4 tall to 1 wide | 1.398 | 1.398 | 1.398 | signoff-m, signoff-r, rel-y |
+| outline, height to width | 1.4 tall to 1 wide | 1.398 for the core, 1.386 for the die (143.37 x 198.72 um) | 1.398 for the core, 1.386 for the die | 1.398 for the core, 1.386 for the die | signoff-m, signoff-r, rel-y |
 | scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 516 | 24 chains, at most 517 | place-k, eco-r, rel-y |
 | SLVT share | at most 32% | 0.4% | 0.4% | 0.64% | eco-m, eco-r, rel-y |
 | setup at SS | no negative slack | +17.0 ps | +16.8 ps | +15.6 ps | signoff-m, signoff-r, rel-y |
@@ -143,7 +146,7 @@ lets a commit take part until eight cycles ahead. Case `n17` of the run `no_skip
 the fix lets at most four rectangles wait for their list writes, so the event stages no longer stall and a
 commit reaches the damage unit's state stage 8 cycles after acceptance, or 9 behind a frame start (run
 late-2, [the record](runs/late_commit.rst)). No pixel stream is held, and the workload stays at 23.998 cycles a
-block. A long run of rectangles is now accepted at four in eleven cycles. A commit accepted in the cycle right
+block. A long run of rectangles is now accepted at about four in eleven cycles. A commit accepted in the cycle right
 after a loss or completion waited behind that event's validity update and could be dropped (review R22, case
 `n22`); losses and completions now wait in two registers of their own, and n22 passes. The list read's wait for
 a queued write of its own buffer is reached by no case.
