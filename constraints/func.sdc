@@ -72,7 +72,8 @@ set_output_delay {*}$ring -min 0 $ring_chain_out
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # an asynchronous input has no hold relation
 set_false_path -hold -from [get_ports rst_n]
-# cfg_rst_n is asynchronous and reaches only the clear of its synchronizer, which releases the ring on cfg_clk. Bound it to one ring period.
+# cfg_rst_n is asynchronous and reaches only the clears of its two synchronizers, on cfg_clk for the ring and on clk for the
+# pixel streams' alignment count. Bound it to one ring period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
 # an asynchronous input has no hold relation
 set_false_path -hold -from [get_ports cfg_rst_n]

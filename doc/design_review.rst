@@ -390,3 +390,34 @@ the hold repair recovered), before its flow changes.
      - moderate
      - The case and its fix landed together, and the fix holds no pixel stream.
      - run late-1 (the failure on the unfixed RTL); the bench; the workload's 23.998 cycles a block
+
+Resets in a row
+---------------
+
+R34 is a fault of the realignment after a core reset, found with its failing
+case after the RTL of release 2.0 had been laid out. The changed rule of the
+interface description (section Pixel streams) was not reviewed apart from the
+case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R34
+     - Both streams stop b beats into row R and the core is reset. The reference alone goes on to the
+       marker of row R+1, and a second core reset throws that marker away. With counts from the
+       latest reset only, the source discards 48 - b beats and the reference 47, so for b up to 9
+       the block joins the source's row R+1 with the reference's row R+2 and forces skips against
+       another row's reference.
+     - serious
+     - Each stream's count of discarded beats is kept from the last join across every core reset
+       before the next, with the beats that a reset throws away from the pin and skid registers,
+       and the comparison repeats until neither stream is more than eight beats ahead. A reset of
+       both domains at once, as at power-up, starts the counts afresh.
+     - bench run ``core_reset``, case ``rejoin``; the failure on the unmended RTL in the record of
+       the double reset

@@ -273,7 +273,12 @@ After a core reset each pixel stream discards beats up to its first first-of-row
 marker, and no session has a frame in progress. The senders should therefore
 start every session with CTU row 0 of a new frame. With the validity store
 empty, no block is skipped or coded at zero residual until completion events
-have set its valid bits again. The exact rules and cycle counts are in the interface description,
+have set its valid bits again. A further core reset before the streams have
+been joined again needs nothing of the senders, which go on from where they
+stand, because the block keeps each stream's count of discarded beats across it.
+A reset of both domains at once starts those counts afresh, as at power-up, so
+the senders should then start both streams at the first beat of the same CTU
+row. The exact rules and cycle counts are in the interface description,
 sections Resets and Pixel streams.
 
 Port budgets

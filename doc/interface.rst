@@ -191,13 +191,25 @@ geometry, threshold, ``no_skip`` and damage list. ``src_slot`` and
 The two streams are joined in order, beat for beat. The source and reference
 streams are accepted independently, and either may run up to two beats ahead of
 the other. After a core reset the block discards beats on each stream until that
-stream's first-of-row marker. If, once both streams stand at a marker, one
-stream has discarded more than eight beats more than the other, that stream
-stands one CTU row ahead, and the other stream discards up to its next marker.
-Joining then starts. This relies on every CTU row holding at least 12 beats,
-which every geometry that the registers take gives. Only
-the case in which one stream discards a further CTU row sets the sticky status
-bit ``realigned``. Discards up to the first markers alone leave it unchanged.
+stream's first-of-row marker.
+
+For each stream the block counts the beats that it has discarded since the
+streams were last joined. The count includes the beats that a core reset throws
+away from the stream's pin and skid registers, up to three, and it is kept
+across every core reset that comes before joining has started again. Once both
+streams stand at a marker, a stream whose count exceeds the other's by more than
+eight stands at least one CTU row ahead. The other stream then discards its
+marker beat and the beats up to its next marker, and the counts are compared
+again. Joining starts when neither count exceeds the other by more than eight.
+This relies on every CTU row holding at least 12 beats, which every geometry
+that the registers take gives. The difference of the two counts saturates at
+131,071 beats, more than eleven CTU rows of the largest frame. A reset of both
+domains at once, as at power-up, returns both counts to zero.
+
+The sticky status bit ``realigned`` is set when joining starts after either
+stream has discarded a marker beat in this way since the streams were last
+joined, or since the last reset of both domains. Discards up to the first
+markers, and marker beats that a core reset throws away, leave it unchanged.
 
 Event stream
 ------------
@@ -565,7 +577,8 @@ Resets
        waiting in the queue are abandoned, and a write crossing to the core
        completes and takes effect; the core is not reset
    * - both
-     - both of the above
+     - both of the above, and the pixel streams' discard counts return to zero
+       (see `Pixel streams`_)
 
 The core leaves reset at the fourth ``clk`` edge after ``rst_n`` rises, then
 clears the validity store, and raises ``src_ready``, ``ref_ready`` and

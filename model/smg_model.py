@@ -696,10 +696,10 @@ class Case:
                 writes.append((base + 3, threshold >> 8))
         self.geometry[session] = (width, height, threshold)
         for i, (address, data) in enumerate(writes):
-            self.ring_packet(HEADER_WRITE, address, data, gate=gate if i == 0 else None)
+            self.ring_packet(HEADER_WRITE, address, data, gate=gate)
             if i % 4 == 3 and i + 1 < len(writes):
-                self.ring_settle()
-        self.ring_settle(deadline=('frame', session) if deadline is None else deadline)
+                self.ring_settle(gate=gate)
+        self.ring_settle(deadline=('frame', session) if deadline is None else deadline, gate=gate)
 
     # An item is sent once both pixel streams have accepted `gate` beats (and `delay` cycles more),
     # and neither stream offers beat `deadline` until the item has settled. The generator places
@@ -801,10 +801,11 @@ class Case:
                     queues.remove(q)
 
     # With reference_wait (beat, source beat, cycles), the reference stream does not offer that beat
-    # after the reset until the source has passed its beat and the cycles have gone by.
-    def core_reset(self, mode, source, reference, assert_ps, hold, release_ps, reference_wait=None):
+    # after the reset until the source has passed its beat and the cycles have gone by. With quiet, a
+    # reset in mode 0 asserts only after both senders have stood at their beats for that many cycles.
+    def core_reset(self, mode, source, reference, assert_ps, hold, release_ps, reference_wait=None, quiet=0):
         reset = dict(mode=mode, source=source, reference=reference, assert_ps=assert_ps, hold=hold,
-                     release_ps=release_ps, reference_wait=reference_wait)
+                     release_ps=release_ps, reference_wait=reference_wait, quiet=quiet)
         self.resets.append(reset)
         self.phase += 1
         self.after_reset = True
@@ -826,16 +827,23 @@ class Case:
             position += 1
         return position
 
-    def join(self, source, reference):
+    # The discard counts run from the last joined beat, which was joined in step, across resets before
+    # the next join, so they differ by the distance of the markers at which the streams stand. A stream
+    # stands only at a marker that its sender has sent, before `source_end` and `reference_end`. The
+    # result is the join and whether a further row was discarded, or, when the next reset comes first,
+    # each stream's next marker, whether it stands there, and the same flag.
+    def align(self, source, reference, source_end=NO_POSITION, reference_end=NO_POSITION, further=False):
         ms = self.marker_after(source, 0)
         mr = self.marker_after(reference, 1)
-        ds = ms - source
-        dr = mr - reference
-        if ds > dr + 8:
-            return ms, self.marker_after(mr + 1, 1), True
-        if dr > ds + 8:
-            return self.marker_after(ms + 1, 0), mr, True
-        return ms, mr, False
+        while ms < source_end and mr < reference_end:
+            if ms > mr + 8:
+                mr = self.marker_after(mr + 1, 1)
+            elif mr > ms + 8:
+                ms = self.marker_after(ms + 1, 0)
+            else:
+                return (ms, mr, further), None
+            further = True
+        return None, (ms, ms < source_end, mr, mr < reference_end, further)
 
     def beats_of(self, row):
         return [(self.patterns[s], self.patterns[r]) for s, r, _ in self.beats[row.start:row.end]]
@@ -932,6 +940,7 @@ class Case:
         phases = []
         start = 0
         realigned = False
+        further = False
         for phase in range(len(self.resets) + 1):
             if phase < len(self.resets):
                 reset = self.resets[phase]
@@ -939,25 +948,59 @@ class Case:
                 stop = catch
             else:
                 stop = len(self.beats)
-            self.check_free(phase, start, stop, realigned)
-            model = self.run_phase(phase, start, stop, realigned)
-            self.check_windows(phase, model, start, stop)
+            if start is None:
+                assert not any(e['phase'] == phase for e in self.items), \
+                    '%s: an event or ring operation before the streams join after reset %d' % (self.name, phase - 1)
+                model = Model()
+            else:
+                self.check_free(phase, start, stop, realigned)
+                model = self.run_phase(phase, start, stop, realigned)
+                self.check_windows(phase, model, start, stop)
             phases.append((start, model))
             if phase < len(self.resets):
                 reset = self.resets[phase]
+
+                # a following reset in mode 0 finds the senders at its beats, which bound the realignment
+                following = self.resets[phase + 1] if phase + 1 < len(self.resets) else None
+                ends = (NO_POSITION, NO_POSITION)
+                if following is not None and following['mode'] == 0:
+                    ends = (following['source'], following['reference'])
                 if reset['mode'] == 0:
-                    candidates = {self.join(reset['source'], reset['reference'])}
+                    offsets = [(0, 0)]
                 else:
-                    candidates = set()
-                    for ds in range(-2, 9):
-                        for dr in range(ds - 2, ds + 3):
-                            candidates.add(self.join(reset['source'] + ds, reset['reference'] + dr))
-                assert len(candidates) == 1, '%s: reset %d has several join points' % (self.name, phase)
-                js, jr, realigned = candidates.pop()
-                assert js == jr, '%s: join pairs different rows' % self.name
-                reset['join'] = (js, jr)
-                reset['realigned'] = realigned
-                start = js
+                    assert start is not None, '%s: reset %d in mode 1 while the streams are apart' % (self.name, phase)
+                    offsets = [(ds, dr) for ds in range(-2, 9) for dr in range(ds - 2, ds + 3)]
+                outcomes = {self.align(reset['source'] + ds, reset['reference'] + dr, ends[0], ends[1], further)
+                            for ds, dr in offsets}
+                assert len(outcomes) == 1, '%s: reset %d has several join points' % (self.name, phase)
+                joined, apart = outcomes.pop()
+                if joined is not None:
+                    js, jr, realigned = joined
+                    assert js == jr, '%s: join pairs different rows' % self.name
+                    assert following is None or following['quiet'] >= 64 or \
+                        min(following['source'], following['reference']) >= js + 12, \
+                        '%s: reset %d comes as the streams join' % (self.name, phase + 1)
+                    reset['join'] = (js, jr)
+                    reset['realigned'] = realigned
+                    start = js
+                    further = False
+                else:
+
+                    # The next reset comes before the streams join. A stream that stands at its marker
+                    # takes no further beat, so its sender stops right after the marker, and the quiet
+                    # time lets every decision between the streams take effect before the reset.
+                    ms, source_stands, mr, reference_stands, further = apart
+                    assert following is not None and following['mode'] == 0, \
+                        '%s: reset %d leaves the streams apart' % (self.name, phase)
+                    assert not source_stands or ends[0] == ms + 1, \
+                        '%s: reset %d finds the source sender past its marker' % (self.name, phase + 1)
+                    assert not reference_stands or ends[1] == mr + 1, \
+                        '%s: reset %d finds the reference sender past its marker' % (self.name, phase + 1)
+                    assert following['quiet'] >= 64, \
+                        '%s: reset %d comes before the streams have settled' % (self.name, phase + 1)
+                    reset['join'] = (NO_POSITION, NO_POSITION)
+                    reset['realigned'] = further
+                    start = None
         self.phases = phases
         for entry in self.items:
             if entry['stream'] == 'ring' and entry.get('model_expect'):
@@ -997,6 +1040,9 @@ class Case:
                            for source, reference, side in self.beats])
         events = [e for e in self.items if e['stream'] == 'event']
         ring = [e for e in self.items if e['stream'] == 'ring']
+        for entries in (events, ring):
+            assert all(a['phase'] <= b['phase'] for a, b in zip(entries, entries[1:])), \
+                '%s: items out of phase order' % self.name
         dump('events.hex', ['%032x' % (e['settle'] << 120 | e['delay'] << 104 | e['deadline'] << 84 |
                                        e['gate'] << 64 | e['data'])
                             for e in events])
@@ -1013,7 +1059,7 @@ class Case:
                                            kind << 129 | last << 128 | data))
         dump('map.hex', expected)
         dump('names.hex', ['%016x' % int.from_bytes(t.encode().ljust(8, b' ')[:8], 'big') for t in self.tags])
-        plan = [0] * 128
+        plan = [0] * 1024
         plan[0] = 0x534D4731
         plan[1] = len(self.beats)
         plan[2] = len(self.patterns)
@@ -1029,12 +1075,14 @@ class Case:
         plan[12] = self.settings['map_on']
         plan[13] = self.rng.getrandbits(31) | 1
         plan[14] = self.settings['figure']
-        plan[15] = 20000 + 3 * len(self.beats) + 600 * len(ring) + 2000 * len(self.resets)
+        plan[15] = 20000 + 3 * len(self.beats) + 600 * len(ring) + 2000 * len(self.resets) + \
+            sum(reset['quiet'] for reset in self.resets)
         plan[16] = segments[0][1]
         plan[17] = self.settings['test_mode_reset']
         plan[18], plan[19] = self.settings.get('window', (0, 0))
+        assert len(self.resets) <= 31, '%s: more core resets than the plan holds' % self.name
         for i, reset in enumerate(self.resets):
-            base = 32 + 16 * i
+            base = 32 + 32 * i
             phase = reset['phase']
             plan[base + 0] = reset['mode']
             plan[base + 1] = reset['source']
@@ -1042,10 +1090,8 @@ class Case:
             plan[base + 3] = reset['assert_ps']
             plan[base + 4] = reset['hold']
             plan[base + 5] = reset['release_ps']
-            plan[base + 6] = events.index(next(e for e in events if e['phase'] == phase)) \
-                if any(e['phase'] == phase for e in events) else len(events)
-            plan[base + 7] = ring.index(next(e for e in ring if e['phase'] == phase)) \
-                if any(e['phase'] == phase for e in ring) else len(ring)
+            plan[base + 6] = len([e for e in events if e['phase'] < phase])
+            plan[base + 7] = len([e for e in ring if e['phase'] < phase])
             plan[base + 8] = reset['join'][0]
             plan[base + 9] = reset['join'][1]
             plan[base + 10] = segments[phase][0]
@@ -1053,6 +1099,7 @@ class Case:
             plan[base + 12] = int(reset['realigned'])
             if reset['reference_wait'] is not None:
                 plan[base + 13], plan[base + 14], plan[base + 15] = reset['reference_wait']
+            plan[base + 16] = reset['quiet']
         dump('plan.hex', ['%08x' % w for w in plan])
         return path
 
@@ -1832,6 +1879,89 @@ def case_core_reset():
     case.append(first)
     case.append(case.frame_rows(large, 14, 0, 1, painter_static(case))[0])
     case.ring_read(0x84, 0x01, 0x01)
+
+    # rejoin: two or three core resets in a row before the streams join again. Every row is a whole
+    # frame of 4 x 1 blocks read against slot 0, and the source of each row equals the reference of
+    # the row after it (the row before it when the source stands ahead), so blocks match only when the
+    # streams are joined a row apart. The first reset comes `cut` beats into row 0, and each later one
+    # 100 cycles after the senders stand at the given beats. The streams must join in step at row
+    # `row`, with a further row discarded.
+    # Events and ring operations after the join are gated one beat into a row, which streams joined a
+    # row apart still reach. The completion of frame 1 into slot 0 comes in frame 2, whose blocks leave
+    # as 00 whether they see it or not. The case draws from a generator of its own, so the run's bench
+    # seed stays as it was.
+    saved, case.rng = case.rng, random.Random(2828)
+
+    def rejoin(session, cut, stands, row, source_ahead=False):
+        width, frames = 4, 6
+        count = row + frames
+        sources = [[case.random_bytes() for _ in range(12 * width)] for _ in range(count + 1)]
+        if source_ahead:
+            references = sources[1:]
+        else:
+            references = sources[count:] + sources[:count - 1]
+        rows = []
+        for i in range(count):
+            beats = list(zip(sources[i], references[i]))
+            assert all(source != reference for source, reference in beats)
+            blocks = [beats[12 * c:12 * c + 12] for c in range(width)]
+            rows.append(Row(session, (i - row) % 16, 0, 0, 1, width, 1, blocks, None))
+
+        gate = case.rows[-1].start + 1 if case.rows[-1].tag == case.tags.index('rejoin') else None
+        case.config(session, width, 1, 0, gate=gate)
+        case.event(event_commit(session, rows[0].frame), gate=gate, deadline=('frame', session))
+        first = case.append(rows[0]).start
+        case.core_reset(0, first + cut, first + cut, assert_ps=450, hold=5, release_ps=300)
+        for source, reference in stands:
+            case.core_reset(0, first + source, first + reference, assert_ps=300, hold=5, release_ps=600,
+                            quiet=100)
+        join = first + 12 * width * row
+        case.ring_op(OP_WAIT_CORE_RUN, 6)
+        case.geometry.clear()
+        case.config(session, width, 1, 0, deadline=join)
+        case.event(event_commit(session, 0), deadline=join)
+        for i, held in enumerate(rows[1:], 1):
+            frame = held.frame
+
+            def hook(held=held, frame=frame):
+                case.event(event_commit(session, (frame + 1) % 16), gate=held.start + 1, deadline=held.end)
+                if frame == 2:
+                    case.event(event_completion(session, 1, 0b0001, 0, 2047), gate=held.start + 1,
+                               deadline=held.end)
+                    case.ring_read(0x84, mask=0x01, model=True, gate=held.start + 1)
+            if i >= row:
+                held.after.append(hook)
+            case.append(held)
+
+        # the join that the interface description gives, from where each reset finds the senders
+        further = False
+        marks = [(first + cut, first + cut)] + [(first + source, first + reference) for source, reference in stands]
+        for (source, reference), ends in zip(marks, marks[1:]):
+            joined, apart = case.align(source, reference, ends[0], ends[1], further)
+            assert joined is None
+            further = apart[4]
+        joined, _ = case.align(marks[-1][0], marks[-1][1], further=further)
+        assert joined == (join, join, True), '%s: rejoin of session %d at %s' % (case.name, session, joined)
+
+    case.use_tag('rejoin')
+
+    # reference ahead: the source sender stops `cut` beats into row 0, and the reference sender goes on
+    # to the marker of row 1, which the second reset throws away
+    for session, cut in ((1, 1), (5, 5), (8, 8), (9, 9), (3, 20)):
+        rejoin(session, cut, [(cut, 49)], 2)
+
+    # source ahead, the same with the streams swapped
+    rejoin(6, 3, [(49, 3)], 2, source_ahead=True)
+
+    # three resets: the reference stands at the marker of row 1 and then of row 2, while the source
+    # discards up to beats 31 and 41 of row 0, so it drops two rows to join at row 3
+    rejoin(10, 5, [(31, 49), (41, 97)], 3)
+
+    # three resets: the reference stands at the marker of row 1 and then of row 2. Before the third
+    # reset the source stands at its marker of row 1, drops it for the reference's marker of row 2 and
+    # is still discarding at beat 6 of row 1, and after the reset it drops row 2 as well.
+    rejoin(13, 20, [(20, 49), (54, 97)], 3)
+    case.rng = saved
     final_reads(case)
     return case
 

@@ -56,6 +56,7 @@ module smg
   logic         core_reset_sync;
   logic         reset;
   logic         ring_reset;
+  logic         ring_reset_core;
 
   logic         store_ready;
   logic         credit;
@@ -169,12 +170,21 @@ module smg
     .sync_reset(ring_reset)
   );
 
+  // the ring reset on clk, for the pixel streams' alignment count
+  smg_reset_sync u_ring_reset_core (
+    .clk       (clk),
+    .arst_n    (cfg_rst_n),
+    .test_mode (test_mode),
+    .sync_reset(ring_reset_core)
+  );
+
   // pixel streams
   smg_stream_in #(
     .LANES(LANES)
   ) u_stream_in (
     .clk               (clk),
     .reset             (reset),
+    .ring_reset        (ring_reset_core),
     .scan_en           (scan_en),
     .src_valid         (src_valid),
     .src_ready         (src_ready),

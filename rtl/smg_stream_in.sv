@@ -5,6 +5,7 @@ module smg_stream_in
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         ring_reset,
   input  logic         scan_en,
 
   input  logic         src_valid,
@@ -87,9 +88,12 @@ module smg_stream_in
   logic         ready_next [2];
 
   logic [1:0]   align_state [2];
-  logic [13:0]  discarded [2];
+  logic [2:0]   lost [2];
+  logic signed [17:0] lead;
+  logic signed [19:0] lead_sum;
+  logic signed [19:0] lead_base;
   logic         running;
-  logic         decided;
+  logic         further;
   logic         both_marked;
   logic         source_ahead;
   logic         reference_ahead;
@@ -246,18 +250,15 @@ module smg_stream_in
     always_ff @(posedge clk) begin
       if (reset) begin
         align_state[s] <= ALIGN_HUNT;
-        discarded[s] <= 14'd0;
       end else if (!running) begin
         case (align_state[s])
           ALIGN_HUNT: begin
             if (head_valid[s] && head_side[s][0]) begin
               align_state[s] <= ALIGN_MARK;
-            end else if (head_valid[s] && discarded[s] != 14'h3fff) begin
-              discarded[s] <= discarded[s] + 14'd1;
             end
           end
           ALIGN_MARK: begin
-            if (both_marked && !decided && (s == 0 ? reference_ahead : source_ahead)) begin
+            if (both_marked && (s == 0 ? reference_ahead : source_ahead)) begin
               align_state[s] <= ALIGN_DROP;
             end
           end
@@ -271,24 +272,60 @@ module smg_stream_in
     end
   end
 
+  // Source beats less reference beats discarded since the streams were
+  // last joined. A core reset before they join again keeps the count and
+  // adds the beats that it throws away from the pin and skid registers, so
+  // that the streams still join in step. A reset of both domains at once,
+  // as at power-up, starts the count again.
+  assign lost[0] = 3'(count[0]) + 3'(beat_pin[0]);
+  assign lost[1] = 3'(count[1]) + 3'(beat_pin[1]);
+  assign lead_base = running || ring_reset ? 20'sd0 : 20'(lead);
+
+  always_comb begin
+    if (reset) begin
+      lead_sum = lead_base + 20'(signed'({1'b0, lost[0]})) - 20'(signed'({1'b0, lost[1]}));
+    end else begin
+      lead_sum = 20'(lead) + 20'(signed'({1'b0, pop[0]})) - 20'(signed'({1'b0, pop[1]}));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && !reset) begin
+      lead <= 18'sd0;
+    end else if (lead_sum > 20'sd131071) begin
+      lead <= 18'sd131071;
+    end else if (lead_sum < -20'sd131071) begin
+      lead <= -18'sd131071;
+    end else begin
+      lead <= 18'(lead_sum);
+    end
+  end
+
   assign both_marked = align_state[0] == ALIGN_MARK && align_state[1] == ALIGN_MARK;
-  assign source_ahead = 15'(discarded[0]) > 15'(discarded[1]) + 15'd8;
-  assign reference_ahead = 15'(discarded[1]) > 15'(discarded[0]) + 15'd8;
+  assign source_ahead = lead > 18'sd8;
+  assign reference_ahead = lead < -18'sd8;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
-      decided <= 1'b0;
       realigned_set <= 1'b0;
     end else begin
       realigned_set <= 1'b0;
-      if (!running && both_marked) begin
-        decided <= 1'b1;
-        if (decided || (!source_ahead && !reference_ahead)) begin
-          running <= 1'b1;
-          realigned_set <= decided;
-        end
+      if (!running && both_marked && !source_ahead && !reference_ahead) begin
+        running <= 1'b1;
+        realigned_set <= further;
       end
+    end
+  end
+
+  // a stream has discarded a further CTU row since the streams were last joined
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      further <= further && !running && !ring_reset;
+    end else if (running) begin
+      further <= 1'b0;
+    end else if (both_marked && (source_ahead || reference_ahead)) begin
+      further <= 1'b1;
     end
   end
 

@@ -73,7 +73,7 @@ reason = "the interface description's event stream: no event type uses bits 47:3
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset is synchronized in its own domain, asserted at once and released through two flops"
+reason = "each reset is synchronized in its own domain, and cfg_rst_n on clk too for the pixel streams' alignment count, asserted at once and released through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
