@@ -277,8 +277,9 @@ have set its valid bits again. A further core reset before the streams have
 been joined again needs nothing of the senders, which go on from where they
 stand, because the block keeps each stream's count of discarded beats across it.
 A reset of both domains at once starts those counts afresh, as at power-up, so
-the senders should then start both streams at the first beat of the same CTU
-row. The exact rules and cycle counts are in the interface description,
+the senders must then start both streams at the first beat of the same CTU row,
+or the streams may be joined out of step or not at all until the next such
+reset. The exact rules and cycle counts are in the interface description,
 sections Resets and Pixel streams.
 
 Port budgets

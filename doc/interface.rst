@@ -204,7 +204,11 @@ again. Joining starts when neither count exceeds the other by more than eight.
 This relies on every CTU row holding at least 12 beats, which every geometry
 that the registers take gives. The difference of the two counts saturates at
 131,071 beats, more than eleven CTU rows of the largest frame. A reset of both
-domains at once, as at power-up, returns both counts to zero.
+domains at once, as at power-up, returns both counts to zero, and the senders
+must then go on at the first beat of the same CTU row. Senders that go on apart
+can leave the counts unequal by a distance that no whole row makes up, and the
+streams are then joined out of step or not joined at all until the next reset
+of both domains.
 
 The sticky status bit ``realigned`` is set when joining starts after either
 stream has discarded a marker beat in this way since the streams were last

@@ -803,9 +803,16 @@ class Case:
     # With reference_wait (beat, source beat, cycles), the reference stream does not offer that beat
     # after the reset until the source has passed its beat and the cycles have gone by. With quiet, a
     # reset in mode 0 asserts only after both senders have stood at their beats for that many cycles.
-    def core_reset(self, mode, source, reference, assert_ps, hold, release_ps, reference_wait=None, quiet=0):
+    # With ring (fall, rise), cfg_rst_n falls that many clk edges after rst_n and rises that many after
+    # it, so both domains are reset at once. With restart (source, reference), the senders go on from
+    # those beats after the reset instead of from where the reset found them.
+    def core_reset(self, mode, source, reference, assert_ps, hold, release_ps, reference_wait=None, quiet=0,
+                   ring=None, restart=None):
+        assert ring is None or (mode == 0 and 0 <= ring[0] < hold), \
+            '%s: a reset of both domains must find the senders standing, with cfg_rst_n low inside rst_n' % self.name
         reset = dict(mode=mode, source=source, reference=reference, assert_ps=assert_ps, hold=hold,
-                     release_ps=release_ps, reference_wait=reference_wait, quiet=quiet)
+                     release_ps=release_ps, reference_wait=reference_wait, quiet=quiet, ring=ring,
+                     restart=restart)
         self.resets.append(reset)
         self.phase += 1
         self.after_reset = True
@@ -828,17 +835,20 @@ class Case:
         return position
 
     # The discard counts run from the last joined beat, which was joined in step, across resets before
-    # the next join, so they differ by the distance of the markers at which the streams stand. A stream
-    # stands only at a marker that its sender has sent, before `source_end` and `reference_end`. The
-    # result is the join and whether a further row was discarded, or, when the next reset comes first,
-    # each stream's next marker, whether it stands there, and the same flag.
-    def align(self, source, reference, source_end=NO_POSITION, reference_end=NO_POSITION, further=False):
+    # the next join, so they differ by the distance of the markers at which the streams stand. A reset
+    # of both domains starts both counts at zero where the senders go on, so from then on they differ
+    # by that distance plus `offset`, the reference sender's beat less the source sender's beat at that
+    # reset. A stream stands only at a marker that its sender has sent, before `source_end` and
+    # `reference_end`. The result is the join and whether a further row was discarded, or, when the next
+    # reset comes first, each stream's next marker, whether it stands there, and the same flag.
+    def align(self, source, reference, source_end=NO_POSITION, reference_end=NO_POSITION, further=False,
+              offset=0):
         ms = self.marker_after(source, 0)
         mr = self.marker_after(reference, 1)
         while ms < source_end and mr < reference_end:
-            if ms > mr + 8:
+            if ms + offset > mr + 8:
                 mr = self.marker_after(mr + 1, 1)
-            elif mr > ms + 8:
+            elif mr > ms + offset + 8:
                 ms = self.marker_after(ms + 1, 0)
             else:
                 return (ms, mr, further), None
@@ -941,6 +951,7 @@ class Case:
         start = 0
         realigned = False
         further = False
+        offset = 0
         for phase in range(len(self.resets) + 1):
             if phase < len(self.resets):
                 reset = self.resets[phase]
@@ -970,7 +981,18 @@ class Case:
                 else:
                     assert start is not None, '%s: reset %d in mode 1 while the streams are apart' % (self.name, phase)
                     offsets = [(ds, dr) for ds in range(-2, 9) for dr in range(ds - 2, ds + 3)]
-                outcomes = {self.align(reset['source'] + ds, reset['reference'] + dr, ends[0], ends[1], further)
+                source, reference = reset['source'], reset['reference']
+                if reset['restart'] is not None:
+                    source, reference = reset['restart']
+                    assert source <= ends[0] and reference <= ends[1], \
+                        '%s: reset %d restarts the senders past the next reset' % (self.name, phase)
+                if start is not None:
+                    offset = 0
+                if reset['ring'] is not None:
+                    self.check_ring_reset(phase, reset)
+                    further = False
+                    offset = reference - source
+                outcomes = {self.align(source + ds, reference + dr, ends[0], ends[1], further, offset)
                             for ds, dr in offsets}
                 assert len(outcomes) == 1, '%s: reset %d has several join points' % (self.name, phase)
                 joined, apart = outcomes.pop()
@@ -1005,6 +1027,20 @@ class Case:
         for entry in self.items:
             if entry['stream'] == 'ring' and entry.get('model_expect'):
                 entry['expect'] &= entry['mask']
+
+    # A reset of both domains abandons whatever the ring node holds, so every ring operation before it
+    # has settled before the senders reach the beats at which it finds them, and the bench waits for
+    # the core and the ring node to run again before the next one.
+    def check_ring_reset(self, phase, reset):
+        catch = min(reset['source'], reset['reference'])
+        for entry in self.items:
+            if entry['stream'] == 'ring' and entry['phase'] == phase:
+                assert entry['deadline'] < catch, \
+                    '%s: a ring operation may be in flight at the reset of both domains %d' % (self.name, phase)
+        following = [e for e in self.items if e['stream'] == 'ring' and e['phase'] == phase + 1]
+        following.sort(key=lambda e: e['sequence'])
+        assert not following or following[0]['op'] == OP_WAIT_CORE_RUN, \
+            '%s: a ring operation follows the reset of both domains %d before the node runs' % (self.name, phase)
 
     def order_deadlines(self):
         for stream in ('event', 'ring'):
@@ -1100,6 +1136,12 @@ class Case:
             if reset['reference_wait'] is not None:
                 plan[base + 13], plan[base + 14], plan[base + 15] = reset['reference_wait']
             plan[base + 16] = reset['quiet']
+            if reset['ring'] is not None:
+                plan[base + 17] = 1
+                plan[base + 18], plan[base + 19] = reset['ring']
+            if reset['restart'] is not None:
+                plan[base + 20] = 1
+                plan[base + 21], plan[base + 22] = reset['restart']
         dump('plan.hex', ['%08x' % w for w in plan])
         return path
 
@@ -1961,6 +2003,97 @@ def case_core_reset():
     # reset the source stands at its marker of row 1, drops it for the reference's marker of row 2 and
     # is still discarding at beat 6 of row 1, and after the reset it drops row 2 as well.
     rejoin(13, 20, [(20, 49), (54, 97)], 3)
+
+    # both: resets of both domains at once, each a core reset with cfg_rst_n low inside it, after which
+    # the senders go on from given beats. Rows are whole frames of 4 x 1 blocks as in rejoin, frame 0
+    # at row `row`, and with `pairing` 1 each row's reference equals the next row's source, so that a
+    # source a row ahead shows skips. The sub-cases draw from a generator of their own.
+    case.rng = random.Random(2929)
+    case.use_tag('both')
+
+    def begin_session(session, row, pairing):
+        width, count = 4, row + 6
+        sources = [[case.random_bytes() for _ in range(12 * width)] for _ in range(count + 1)]
+        references = sources[1:] if pairing > 0 else sources[count:] + sources[:count - 1]
+        rows = []
+        for i in range(count):
+            beats = list(zip(sources[i], references[i]))
+            assert all(source != reference for source, reference in beats)
+            blocks = [beats[12 * c:12 * c + 12] for c in range(width)]
+            rows.append(Row(session, (i - row) % 16, 0, 0, 1, width, 1, blocks, None))
+        tagged = case.rows[-1].tag in (case.tags.index('rejoin'), case.tags.index('both'))
+        gate = case.rows[-1].start + 1 if tagged else None
+        case.config(session, width, 1, 0, gate=gate)
+        case.event(event_commit(session, rows[0].frame), gate=gate, deadline=('frame', session))
+        return rows, case.append(rows[0]).start
+
+    # after the last reset the registers are written again, and the streams must join at `join`
+    def after_join(session, rows, row, join):
+        case.ring_op(OP_WAIT_CORE_RUN, 6)
+        case.geometry.clear()
+        case.config(session, 4, 1, 0, deadline=join)
+        case.event(event_commit(session, 0), deadline=join)
+        for i, held in enumerate(rows[1:], 1):
+            frame = held.frame
+
+            def hook(held=held, frame=frame):
+                case.event(event_commit(session, (frame + 1) % 16), gate=held.start + 1, deadline=held.end)
+                if frame == 2:
+                    case.event(event_completion(session, 1, 0b0001, 0, 2047), gate=held.start + 1,
+                               deadline=held.end)
+                    case.ring_read(0x84, mask=0x01, model=True, gate=held.start + 1)
+            if i >= row:
+                held.after.append(hook)
+            case.append(held)
+        joined, _ = case.align(join, join)
+        assert joined == (join, join, False), '%s: both, session %d joins at %s' % (case.name, session, joined)
+
+    # The first reset comes `cut` beats into row 0 and is a core reset alone, as are all but the last of
+    # `stands`. The last finds the senders at its beats, still apart and with counts that differ by more
+    # than eight, resets both domains, and both senders start again at the first beat of row `row`.
+    def in_step(session, cut, stands, row, ring):
+        rows, first = begin_session(session, row, 1)
+        join = first + 48 * row
+        case.core_reset(0, first + cut, first + cut, assert_ps=450, hold=5, release_ps=300)
+        for source, reference in stands[:-1]:
+            case.core_reset(0, first + source, first + reference, assert_ps=300, hold=5, release_ps=600,
+                            quiet=100)
+        source, reference = stands[-1]
+        assert abs(source - reference) > 8
+        case.core_reset(0, first + source, first + reference, assert_ps=300, hold=40, release_ps=600,
+                        quiet=100, ring=ring, restart=(join, join))
+        after_join(session, rows, row, join)
+
+    # the reference alone goes on to the marker of row 1, and the streams join at row 2; cfg_rst_n falls
+    # and rises with rst_n
+    in_step(4, 1, [(1, 49)], 2, (0, 0))
+
+    # as rejoin's session 13, so that the source has dropped a marker before the last reset; cfg_rst_n
+    # falls three edges after rst_n and rises 20 edges after it
+    in_step(7, 20, [(20, 49), (54, 97)], 4, (3, 20))
+
+    # A reset of both domains finds the reference two beats ahead, with the marker of row 1 in its second
+    # skid entry. The reference sender then starts again one beat before the marker of row 2 and the
+    # source 38 beats after it, so the source discards 10 beats to its marker of row 3 and the reference
+    # one to its marker of row 2. The counts differ by nine, and the reference drops its marker while
+    # the beat after it arrives, `wait` cycles after the source has sent its marker. It hunts to row 3,
+    # where the counts differ by 39 the other way, and so on: the streams never join. A second reset of
+    # both domains then starts both senders at row 6, where they join.
+    def stale_marker(session, wait):
+        row = 6
+        rows, first = begin_session(session, row, -1)
+        marker = [first + 48 * i for i in range(row + 1)]
+        source, reference = marker[2] + 38, marker[2] - 1
+        assert (marker[3] - source) - (marker[2] - reference) == 9
+        case.core_reset(0, marker[1] - 1, marker[1] + 1, assert_ps=300, hold=40, release_ps=600, quiet=100,
+                        ring=(0, 0), restart=(source, reference), reference_wait=(reference + 2, marker[3], wait))
+        case.core_reset(0, marker[5] + 1, marker[5], assert_ps=450, hold=40, release_ps=300, quiet=100,
+                        ring=(2, 8), restart=(marker[6], marker[6]))
+        after_join(session, rows, row, marker[6])
+        _, apart = case.align(source, reference, marker[5] + 1, marker[5], offset=reference - source)
+        assert apart == (marker[5], True, marker[5], False, True), '%s: stale marker apart at %s' % (case.name, apart)
+
+    stale_marker(11, 2)
     case.rng = saved
     final_reads(case)
     return case

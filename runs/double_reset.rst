@@ -163,3 +163,167 @@ bound in the interface description, and no case resets the block while a stream
 stands at its marker with more than the marker sent. The completion of frame 1
 falls inside the free window of frame 2, which the generator does not check and
 which holds only because no block of these rows matches its reference.
+
+Resets of both domains
+----------------------
+
+The interface description (sections Pixel streams and Resets) returns both
+discard counts to zero on a reset of both domains at once, and the integration
+notes (section Resets) ask the senders to start both streams at the first beat
+of the same CTU row after it. The RTL takes ``cfg_rst_n`` to the count through
+its own synchronizer on ``clk`` (``u_ring_reset_core`` in ``smg.sv``). No case
+reset both domains, and the mutant check on a clean worktree of 07a167f caught
+27 of 30 and 17 of 20 in control, with that synchronizer's output stuck at 0
+among the survivors as mutant 13.
+
+The plan of a core reset now has words for ``cfg_rst_n``. The testbench pulls it
+low a given number of ``clk`` edges after ``rst_n`` falls and releases it a
+given number of edges after ``rst_n`` rises, and the senders may go on from
+given beats after the reset. Both counts then start at zero where the senders go
+on, so the generator (``Case.align``) and the testbench (``align``) add the
+difference of those two beats to the distance of the markers. The generator
+accepts such a reset only where both senders stand, with every ring operation
+before it settled before the senders reach their beats, and with a wait for the
+core and the ring node as the first ring operation after it, after which the
+session registers are written again. It was seen to fail on a ring read left
+without a deadline ahead of the reset and on a ring read placed ahead of that
+wait, and on a lead other than nine in session 11 below. The bench's ring
+operation that waits for the core now also waits for ``cfg_rst_n``.
+
+Case ``both`` of the run ``core_reset`` adds three sessions and seven resets.
+The beats are those of each session's row 0, and every row is a whole frame of
+48 beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - resets, where the senders stand
+     - ``cfg_rst_n`` after ``rst_n``
+     - senders go on at
+     - outcome
+   * - 4
+     - core 1 and 1; both 1 and 49
+     - falls and rises with it
+     - 96 and 96
+     - join at 96, ``realigned`` 0
+   * - 7
+     - core 20 and 20; core 20 and 49; both 54 and 97
+     - falls 3 and rises 20 edges later
+     - 192 and 192
+     - join at 192, ``realigned`` 0, although the source had dropped a row
+   * - 11
+     - both 47 and 49; both 241 and 240
+     - falls and rises with it; falls 2 and rises 8 edges later
+     - 134 and 95; 288 and 288
+     - no join between the two resets; join at 288, ``realigned`` 0
+
+The full bench on the tree that adds this section passed all twelve runs, 16 of
+16 items, in 25 s. The run ``core_reset`` took 50,002 edges for 12,864 beats and
+30 core resets, and the ready outputs rose 261 edges after ``rst_n`` after each
+reset of both domains:
+
+.. code-block:: text
+
+   core reset 24 asserted 300 ps after edge 42182, source at beat 11425, reference at beat 11473, cfg_rst_n 0 edges later
+   core reset 24 released at edge 42224: source at beat 11520, reference at beat 11520, joined at 11520 and 11520, realigned 0
+   core reset 27 asserted 300 ps after edge 44811, source at beat 11862, reference at beat 11905, cfg_rst_n 3 edges later
+   core reset 27 released at edge 44853: source at beat 12000, reference at beat 12000, joined at 12000 and 12000, realigned 0
+   case both    : 36 map beats checked
+   BENCH PASS
+
+In a scratch worktree of 07a167f with these files and the input ``ring_reset``
+of ``u_stream_in`` tied to 0, ``core_reset`` failed in session 4, where the
+source dropped row 2 for a count of 48 that the reset should have cleared:
+
+.. code-block:: text
+
+   ERROR edge 42995: map beat 254 (case both    ) expected session 4 frame 0 row 0 kind 0 last 1 data 00000000000000000000000000000000, got session 4 frame 1 row 0 kind 0 last 1 data 00000000000000000000000000000000
+   ERROR edge 43158: ring: read of register 84 returned 01, expected 00 under mask 01
+   ERROR edge 43433: map beat 258 (case both    ) expected session 4 frame 2 row 0 kind 0 last 1 data 00000000000000000000000000000000, got session 4 frame 3 row 0 kind 0 last 1 data 000000000000000000000000000000aa
+
+Each session was also run alone on that copy and on the real RTL, from scratch
+copies of the generator that left out the other two, which are not kept. Each
+failed on the copy (sessions 4 and 7 as above, session 11 with no progress) and
+passed on the real RTL. The mutant check then caught mutant 13 in
+``core_reset``.
+
+Mutant 22, the marker bit of the reference skid
+-----------------------------------------------
+
+Mutant 22 loads the marker bit of the reference stream's first skid entry from
+the second entry whenever the first entry is loaded from the pin register, that
+is with one entry or none. That bit is read only while the streams are apart and
+the reference hunts. A beat loaded with no entry ahead of it is a marker that
+the hunt has just found from the pin register, so its bit is not read again. A
+beat loaded with one entry is the beat after a dropped marker, since a hunting
+stream pops a beat each cycle and takes one at most every other cycle, so its
+skid is empty within a few cycles of the drop. The second entry then still holds
+an older beat only if the stream stood at its marker with that marker alone and
+the beat after it reached the pin register in the drop cycle. With the source's
+marker taken at edge e, the source stands from edge e+1, the reference drops
+from edge e+2, and the beat after the reference's marker must be taken at edge
+e+2.
+
+If the stale bit is 1, the reference stands at the beat after its dropped marker
+with its count one higher, and the streams are compared again. Where the source
+still leads by more than eight, the reference drops that beat too and hunts on,
+discarding the same beats as without the mutant, and only the cycle of the join
+moves. The wrong stand is kept only where the source led by exactly nine at the
+drop. While the counts differ by the distance of the markers, as after core
+resets alone and after a reset of both domains at which the senders start at the
+same beat, a lead of nine would need a row of nine beats. Rows hold at least 12
+beats by the interface description (48 at the narrowest geometry), so the
+conclusion of the earlier release holds there, although the stale bit can be
+read and is then dropped again at once. That bit is 1 only where the last beat
+through the second entry was a marker, as when a reset finds the reference two
+beats ahead astride a marker (cases ``r13`` and ``n14``). A reset of both
+domains, however, starts both counts at zero wherever the senders go on. The
+interface description asks the senders to go on at the first beat of the same
+row and gives the outcome when they go on apart (joined out of step or not at
+all until the next reset of both domains). There the lead at a drop can be nine.
+
+Session 11 of ``both`` does that. The first reset of both domains finds the
+reference two beats ahead, with the marker of row 1 in its second skid entry, as
+in ``r13``. The reference sender goes on at beat 95 and the source sender at
+134, so the reference discards one beat to its marker at 96 and the source ten
+to its marker at 144, and the source leads by nine. The reference sender holds
+beat 97 until 2 cycles after the source has sent beat 144. The real RTL then
+drops rows in turn, the lead alternating between 9 and -39, and never joins, as
+the interface description gives. With the mutant the reference stands at beat
+97, the lead is eight, and the block joins the source's beat 144 with the
+reference's beat 97. The joined rows take the reset values of the session
+registers (240 x 135 blocks), so no map beat is due, and the block stops taking
+reference beats when the source sender stands:
+
+.. code-block:: text
+
+   ERROR edge 57234: no progress for 10000 edges (source 12529, reference 12484 of 12864 beats, event 148 of 148, map 284 of 284, ring operation 205, core reset 29 waits for the senders at 12529 and 12528)
+   BENCH FAIL
+
+The hold of beat 97 was tried from 0 to 5 cycles, in a scratch worktree with the
+mutant written into ``smg_stream_in.sv`` for the reference alone. With 1 and 2
+cycles the beat is taken at edge e+2 and the copy failed. With 0 it is taken at
+edge e, fills the second entry and clears the stale bit, and with 3 to 5 it is
+taken at edge e+4 or later, after the drop, and the copy passed. The real RTL
+passed with all six.
+
+The mutant check on that tree (``--only mutants``) caught 29 of 30 (96.7%) and
+17 of 20 in control (85%), mutants 13 and 22 in ``core_reset``. The survivors are 20 (``smg_neighbor``, the extra line-buffer
+read), 95 (``smg_stream_in``, the pending-flush load), 99 (``smg_damage``,
+``job_push`` as the merge entry's load) and 104 (``smg_validity``, the clear's
+busy flag). Coverage on that tree was 99.459% of lines and 98.712% of branches,
+as before, and ``tests/check_cases.sh`` passed for all twelve runs.
+
+Session 11 shows mutant 22 only with senders that go on apart after a reset of
+both domains, against the rule of the interface description, and only through the
+bench's watchdog, since the falsely joined rows leave no map beat before the
+next reset. Its outcome also rests on the reading that the beats a reset of both
+domains throws away from the pin and skid registers are not counted, which the
+RTL does whenever ``cfg_rst_n`` is low after the first cycle of the core's
+synchronous reset. Counted, they would make the lead seven, and the block would
+join the source's row 3 with the reference's row 2. The interface description
+does not say how long the two resets must overlap to count as one at once, and
+the cases cover only ``cfg_rst_n`` falling with or after ``rst_n`` and rising
+with or after it. A ring reset alone while the streams realign, gate-level runs
+and ``LANES`` = 64 were not run.
