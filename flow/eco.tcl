@@ -291,6 +291,25 @@ proc route_nets {} {
   }
 }
 
+# Markers of the last route, each as its nets and its box in um, read from the route's report.
+proc route_markers {} {
+  set channel [open [file join $::report_dir eco_drc.rpt]]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set nets {}
+    foreach {match net} [regexp -all -inline {net:(\S+)} $entry] {
+      lappend nets $net
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+      error "eco: a marker of eco_drc.rpt has no box: [string trim $entry]"
+    }
+    lappend markers [list $nets $x0 $y0 $x1 $y1]
+  }
+  return $markers
+}
+
 # detailed route of the changed nets
 if {[dict size $changed_nets] > 0} {
   set violations [route_nets]
@@ -301,6 +320,86 @@ if {[dict size $changed_nets] > 0} {
   }
   set violations [$markers getMarkerCount]
 }
+# A new or resized cell can stand where its pins and a neighbor's leave the router no access without a short.
+# In join-a the route of the changed nets left five M2 shorts, each between the net of a new hold buffer or a
+# resized buffer and a neighbor's net among the pixel pin and skid registers, and a route of every net kept all
+# five. Each such cell within a micron of a marker is legalized again with a padding of four sites while every
+# other cell is locked, the wires of its nets and of the marker's nets are destroyed, and those nets are routed
+# again, in up to three rounds. A marker with no such cell near it ends the rounds.
+set marker_pad 4
+set rounds [expr {[dict size $changed_nets] > 0 ? 3 : 0}]
+for {set round 1} {$violations > 0 && $round <= $rounds} {incr round} {
+  set movers {}
+  set reroute {}
+  set stuck 0
+  foreach marker [route_markers] {
+    lassign $marker nets x0 y0 x1 y1
+    set found 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $places_before $name] &&
+          [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box xMax] / 1000.0 < $x0 - 1.0 || [$box xMin] / 1000.0 > $x1 + 1.0 ||
+          [$box yMax] / 1000.0 < $y0 - 1.0 || [$box yMin] / 1000.0 > $y1 + 1.0} {
+        continue
+      }
+      dict set movers $name $inst
+      set found 1
+    }
+    if {!$found} {
+      incr stuck
+    }
+    foreach net $nets {
+      dict set reroute $net 1
+    }
+  }
+  if {$stuck > 0 || [dict size $movers] == 0} {
+    puts "eco: $stuck of $violations markers have no new or resized cell within a micron"
+    break
+  }
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  dict for {name inst} $movers {
+    dpl::set_padding_inst $inst $marker_pad $marker_pad
+  }
+  detailed_placement
+  dict for {name inst} $movers {
+    dpl::set_padding_inst $inst $::env(PLACE_PAD) $::env(PLACE_PAD)
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  dict for {name inst} $movers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] 1
+      }
+    }
+    puts "eco: $name moved from [lrange [dict get $places_after $name] 1 2] to [$inst getLocation], near a marker"
+  }
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed_nets $name 1
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: round $round of marker moves, [dict size $movers] cells moved, [dict size $reroute] nets to reroute"
+  set violations [route_nets]
+}
+
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
