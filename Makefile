@@ -173,14 +173,15 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha
 	@cat $(BUILD)/reports/route_summary.txt
 
 # timing repair on the extracted routed block, and a detailed route of the nets that it changed
-ECO_INPUTS := $(COMMON_SCRIPTS) flow/eco.tcl $(BUILD)/route.odb $(SDC_FILES)
+ECO_INPUTS := $(COMMON_SCRIPTS) flow/eco.sh flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_close.tcl \
+  $(BUILD)/route.odb $(SDC_FILES)
 ECO_SETTINGS := ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THRESHOLD_MARGIN=$(ECO_THRESHOLD_MARGIN) ECO_THRESHOLD_ROUNDS=$(ECO_THRESHOLD_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call digest,$(ECO_INPUTS),$(ECO_SETTINGS) $(PLACE_SETTINGS) $(THREADS) $$(openroad -version))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/eco.sh)
 	@cat $(BUILD)/reports/eco_summary.txt
 
 # fill, netlist, extracted timing and stream-out
