@@ -50,8 +50,8 @@ after the RTL had started; each of them held for the plan and changed it.
      - Nine rectangles in one frame; discarding the frame on overflow codes
        all 32,400 blocks.
      - moderate
-     - A ninth or later rectangle widens the eighth entry to the bounding box
-       of both.
+     - A ninth or later rectangle widens the eighth entry: it takes the
+       smaller x0 and y0 and the larger x1 and y1 of itself and the new one.
      - bench run ``damage``, case ``r4`` (twelve rectangles for one frame,
        once spaced and once back to back)
    * - R5

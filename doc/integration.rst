@@ -231,7 +231,7 @@ Resets
 Both resets are active low and asynchronous. Each is synchronized in its own
 domain, asserted at once and released on its own clock. The chip may assert and
 release them at any time and separately. Each clock must run while its reset is
-low, because every flop outside the two synchronizers resets synchronously. At
+low, because every flop outside the three synchronizers resets synchronously. At
 power-up both resets must be asserted, since the core reset also brings the
 ring's write handshake to a known level. ``scan_en`` and ``test_mode`` must be
 held low in functional operation.
@@ -354,8 +354,8 @@ flop next to its pin, with two exceptions. ``map_ready`` drives the load enable
 of the map output register through a buffer tree, and the ready outputs and
 ``map_valid`` each pass one AND cell with the retimed core reset. ``rst_n`` and
 ``cfg_rst_n`` have no budget. Each is bounded to one period of its clock (909 ps
-and 10 ns) from its pin to its synchronizer, with clock latency ignored and no
-hold check. ``scan_en`` and ``test_mode`` are static, at 0 in ``func`` and at 1
+and 10 ns) from its pin to its synchronizers, one for ``rst_n`` and one on each
+clock for ``cfg_rst_n``, with clock latency ignored and no hold check. ``scan_en`` and ``test_mode`` are static, at 0 in ``func`` and at 1
 in ``shift``. Sign-off drives every input from a ``BUFx2_ASAP7_75t_L`` and loads
 every port with 4 fF. The hand-off constraints set no driving cell, and the
 chip's own drivers and loads apply. The block's delays at its ports are in the
@@ -444,7 +444,7 @@ is cleared. Release 1.2 drops the write.
 Scan and test mode
 ------------------
 
-Scan replaces every flop except the four of the two reset synchronizers by an
+Scan replaces every flop except the six of the three reset synchronizers by an
 ``SDFH`` scan flop, in 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``.
 Chain 0 holds the ring domain on ``cfg_clk``, and chains 1 to 23 hold the core
 on ``clk``. The table gives the chains as stitched in place_global-k, 11,753
@@ -501,8 +501,8 @@ no port without one.
 
 In shift mode ``scan_en`` and ``test_mode`` are high and ``rst_n`` and
 ``cfg_rst_n`` are held high. Every scan flop then takes its scan input, and
-``scan_en`` also holds every clock gate open. ``test_mode`` bypasses both reset
-synchronizers, and the resets then come straight from the pins. Both clocks
+``scan_en`` also holds every clock gate open. ``test_mode`` bypasses the three
+reset synchronizers, and the resets then come straight from the pins. Both clocks
 shift at 100 MHz with 5 ns outside the block at every port, and a load of the
 longest chain takes 505 cycles (5.05 us).
 
@@ -781,14 +781,11 @@ Release 2.0
 -----------
 
 Release 2.0 is built from synthesis in one source tree, with the function of
-release 1.3 and two changes of behavior at the event port. The figures here are
-those of its release run rel-y (record Runs base-t to rel-y, in ``runs/``),
-which the sign-off command did not pass (hold at FF +2.4 ps against the goal of
-+5 ps). The release database is that of run rel-z, which rebuilt the ECO stage
-and after on commit 17e8a5b and passed the sign-off command. Release 2.0 is not
-signed off while the target check stays open on its starting utilization
-(release note, Release 2.0). Its floorplan, pins, chains and clock tree are
-rel-y's.
+release 1.3, two changes of behavior at the event port and one after core
+resets in a row. The figures here are those of its release run join-a (record
+Run join-a, in ``runs/``), which the sign-off command passed. Release 2.0 is
+not signed off while the target check stays open on its starting utilization
+(release note, Release 2.0).
 
 The floorplan, the outline, the macro places, the pins and the power grid are
 those of release 1.3. The project's drop-in comparison
@@ -809,10 +806,18 @@ What changes for the chip:
   description says; in releases 1.2 and 1.3 a commit 8 to 10 cycles ahead,
   behind a burst of stores and widenings, could be dropped as late, and its
   frame was then taken as wholly damaged.
+- Resets in a row (interface description, sections Pixel streams and Resets).
+  A core reset that comes before the pixel streams have been joined again after
+  an earlier one no longer joins them a CTU row apart: the senders go on from
+  where they stand, as after a single core reset. After a reset of both domains
+  at once the senders must start both streams at the first beat of the same CTU
+  row (see Resets). ``cfg_rst_n`` now also reaches a synchronizer on ``clk``,
+  with the same bound of 10 ns from its pin, and scan keeps that
+  synchronizer's two flops out of the chains.
 - Scan chains. The chains are stitched again by clock leaf once the tree is
   built, so every core chain changes its flops and its length. The table gives
   the chains of the release database (``reports/scan_chains_final.txt``),
-  11,828 scan flops in all. A chain of odd length inverts. The longest chain
+  11,818 scan flops in all. A chain of odd length inverts. The longest chain
   takes 517 cycles to load (5.17 us at 100 MHz), and the test program must
   follow the new table.
 
@@ -827,33 +832,32 @@ What changes for the chip:
      - ``cfg_clk``
      - 154
      - no
-   * - 1, 2, 6, 9, 10, 11, 13, 14, 15, 16, 17, 20
+   * - 3, 6, 7, 8, 10, 11, 12, 15, 17, 18, 22, 23
      - ``clk``
-     - 511, 499, 515, 517, 499, 515, 501, 507, 507, 507, 513, 507
+     - 505, 503, 517, 501, 507, 511, 503, 511, 511, 503, 507, 503
      - yes
-   * - 3, 4, 5, 7, 8, 12, 18, 19, 21, 22, 23
+   * - 1, 2, 4, 5, 9, 13, 14, 16, 19, 20, 21
      - ``clk``
-     - 516, 504, 506, 500, 504, 510, 510, 506, 506, 510, 504
+     - 504, 510, 510, 506, 506, 504, 508, 510, 508, 508, 508
      - no
 
 - Clock. Clock gates now hold the registers that are rarely loaded, and the
   skid buffers' gates of the pixel streams hang on the register tree. The
-  sign-off command of rel-y reads the mean arrival of ``clk`` at the registers
-  as 321.0 ps after its pin at SS, and of ``cfg_clk`` as 136.2 ps.
+  sign-off command of join-a reads the mean arrival of ``clk`` at the registers
+  as 319.7 ps after its pin at SS, and of ``cfg_clk`` as 147.8 ps.
   The chip balances the block's clock pin against its neighbors with this
   insertion delay, as under Clocks, and the timing models carry it.
 - Timing models. Every view is written again from the release database, one
   corner a session, and ``make signoff`` compared them with flat timing
-  (step ``model``): they are at most 0.7 ps optimistic in setup, pessimistic
-  in hold at every port (by 0.5 to 17.1 ps), and within -3.0 to +3.5 ps of
-  flat timing in clock to output at 4 and 40 fF, inside the check's
-  tolerances. A top that was timed with release 1.3's models
+  (step ``model``): they are at most 0.7 ps optimistic in setup, pessimistic in hold at every
+  port (by 0.1 to 16.4 ps), and within -3.3 to +3.8 ps of flat timing in clock
+  to output at 4 and 40 fF, inside the check's tolerances. A top that was timed with release 1.3's models
   must be timed again with these.
-- Power. On the workload at TT the sign-off command reads 50.84 mW for the
+- Power. On the workload at TT the sign-off command reads 50.81 mW for the
   block, against 56.86 mW for release 1.3 (signoff-r), the memories' 30.9 mW
   included. The figure rests on the typical-only fakeram view and is an
   estimate. The drop stays under the limit with the bump pads of
-  Power and routing (1.92).
+  Power and routing (1.97% on the larger rail).
 
 Release 1.3
 -----------

@@ -157,7 +157,7 @@ Ports
      - in
      - 1
      - static
-     - bypasses both reset synchronizers for test
+     - bypasses the three reset synchronizers for test
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``SCAN_CHAINS``

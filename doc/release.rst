@@ -3,43 +3,37 @@ Release 2.0
 
 Release 2.0 of ``smg`` is the next tape-out of the block and takes the place of
 release 1.3 in the chip. It has the function of release 1.3 from one source
-tree, built from synthesis, with the late commit of release 1.3 fixed, and it
-recovers most of release 1.3's hold-fix cells and part of its power.
+tree, built from synthesis, with the late commit of release 1.3 fixed and the
+pixel streams kept in step across core resets in a row, and it recovers most of
+release 1.3's hold-fix cells and part of its power.
 
 Release 2.0 is not signed off while the pending item ``targets.utilization``
 stands. Its starting utilization is 50.77% of the core against the
 specification's 52%, because the outline of release 1.3 is held so that release
 2.0 is a drop-in replacement for it (see Open items in release 2.0).
 
-In run rel-y (record Runs base-t to rel-y), ``make signoff
-SIGNOFF_ARGS=--record`` on a clean checkout of 532c0c8, in a build folder that
-had begun empty for a0bd775 and held its stages from synthesis to detailed
-route and the ECO stage of 9418339, found those stages current by their
-content, rebuilt the final stage and the hand-off views, and passed every
-one of the project's steps with their bad inputs, the drop-in comparison with
-release 1.3's abstract included, with the target check open on the starting
-utilization (see Open items), but the sign-off command ended:
+The release database is that of run join-a (record Run join-a), which laid the
+block out anew from synthesis after the mend of core resets in a row, so no ECO
+script or patch exists for that mend. ``make signoff SIGNOFF_ARGS=--record`` on
+8 threads, in a build folder that began empty for 9d9a9ed, built synthesis to
+detailed route there and stopped in the ECO stage on five shorts that the
+router's retry in the same session left. On dbd784b, whose ECO stage routes
+again in a new session after the router stops at a pin without access, make
+found synthesis to detailed route current by their content, rebuilt the ECO
+stage and everything after it, passed every one of the project's steps with
+their bad inputs, the drop-in comparison with release 1.3's abstract included,
+with the target check open on the starting utilization, and the sign-off
+command ended:
 
 .. code-block:: text
 
-   SIGNOFF FAIL smg (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS smg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Hold at FF read +2.4 ps against the goal of +5 ps, on four links from the pixel
-pin registers to the skid registers (``data_pin[0][949]`` into
-``stream[1].second_data[437]`` the worst) and on ``scan_in[5]`` into
-``stream[0].first_data[21]``. Every limit of the specification is met. The tree
-stage named each skid tap buffer and its net alike (``skid_clock_tap_0`` and
-``_1``), the extraction lost those nets' parasitics, and the ECO stage timed the
-links without the tap wires at +6.0 ps. Commit 17e8a5b renames such nets in the ECO
-stage before its extraction. In run rel-z, ``make signoff SIGNOFF_ARGS=--record``
-on a clean checkout of 17e8a5b with rel-y's build folder rebuilt the ECO stage
-and everything after it, passed every project step with its bad inputs (the
-target check open as above) and ended ``SIGNOFF PASS smg: 28 passed``, with setup
-at +15.6 ps, hold at +6.0 ps, 2,415 hold-fix cells, 9,100.4 um2 and 50.84 mW
-(an estimate). Release 2.0 is therefore commit 17e8a5b, not signed off while
-the target check stays open. ``make handoff`` and ``signoff run
-signoff/smg.toml --release`` were not run on it in this session, and no
-single run of 17e8a5b from an empty build folder was made; both remain open.
+Setup at SS is +15.3 ps and hold at FF +6.0 ps, with 2,516 hold-fix
+cells, 9,119.4 um2 of cells and 50.81 mW on the workload at TT (an
+estimate). ``make handoff`` and ``signoff run signoff/smg.toml --release`` were not
+run on it, and no single run of one commit from an empty build folder was
+made.
 
 Changes from release 1.3
 ------------------------
@@ -55,6 +49,20 @@ Changes from release 1.3
   wait for their list writes, and a long run of rectangles is accepted at about
   four in eleven cycles. No pixel stream is held: the workload stays at 23.998 cycles
   a block.
+- Core resets in a row (interface description, section Pixel streams). A core
+  reset that comes before the pixel streams have been joined again after an
+  earlier one keeps each stream's count of discarded beats and adds the beats
+  that it throws away from the pin and skid registers, and the comparison is
+  repeated until neither stream is more than eight beats ahead, so the streams
+  join row for row. ``realigned`` is set when a stream has discarded a further
+  CTU row since the streams were last joined. A reset of both domains at once
+  starts the counts afresh, through a third reset synchronizer, of
+  ``cfg_rst_n`` on ``clk``. In release 1.3 a second core reset in that window
+  could join the streams a CTU row apart for good, so that static blocks were
+  skipped against another row's reference (case ``rejoin`` of the run
+  ``core_reset``, record Core resets in a row before the pixel streams join
+  again). The realignment wait, the classification latency and the throughput
+  are unchanged.
 - Clock gates on about 2,470 rarely loaded registers (53 gates), from the
   register power of power-t.
 - Scan chains stitched again by clock leaf in the tree stage, with the location
@@ -68,6 +76,9 @@ Changes from release 1.3
   cell of each path under the ECO's hold margin its regular flavor, which keeps
   every wire, and the threshold round puts back every wire that the repair
   dropped (run rel-y).
+- The ECO stage runs in three OpenROAD sessions (``flow/eco.sh``), and its
+  detailed route runs again in a new session after a stop at a pin without
+  access (run join-a).
 - The model's bad-input test accepts either pixel data input as the worst port
   of its sharp-edge copy, since that port follows the layout.
 - The team's margins are sign-off goals: setup at least +10 ps at SS, hold at
@@ -83,22 +94,25 @@ The aims are judged against release 1.3 (signoff-r).
 
    * - aim
      - release 1.3 (signoff-r)
-     - release 2.0 (rel-y)
+     - release 2.0 (join-a)
    * - hold-fix cells in the final database, at most 2,500
      - about 5,960
-     - 2,475 (step ``hold_count``)
+     - 2,516 (step ``hold_count``), aim missed
    * - cell area, at most 9,400 um2
      - 9,629
-     - 9,106.5
+     - 9,119.4
    * - power on the workload at TT, at most 55.5 mW
      - 56.86
-     - 50.84
+     - 50.81
 
-All three aims are met. The second stitch by clock leaf took the scan links
-across leaves from 3,924 cells (base-t) to 535, and the skid gates on the
-register tree took the links from the pin registers to the skid registers from
-909 cells (rel-x) to 54. The clock gates took the power from 56.88 mW (power-t)
-to 50.84 mW.
+The area and power aims are met, and the hold-fix aim is missed by 16 cells.
+rel-z, on the RTL before the mend of core resets in a row, met it with 2,415.
+The second stitch by clock leaf took the scan links across leaves from 3,924
+cells (base-t) to 522, and the skid gates on the register tree took the links
+from the pin registers to the skid registers from 909 cells (rel-x) to 54 in
+rel-y and 61 in rel-z, but to 179 in join-a, 120 of them from the global
+route's repair. The clock gates took the power from 56.88 mW (power-t) to
+50.81 mW.
 
 The power, drop and fakeram timing figures rest on the typical-only fakeram
 views and are estimates.
@@ -116,33 +130,38 @@ The pending list holds one item, ``targets.utilization``:
 These remain:
 
 - Release run. The release database was built by ``make signoff`` in one
-  build folder over three commits: synthesis to detailed route on a0bd775 from
-  an empty folder, the ECO stage on 9418339, and the final stage and everything
-  after it on 532c0c8 (record Runs base-t to rel-y). The stages that make kept
-  have the same inputs on the later commits, and make found them current by
-  their content, but no single run of 532c0c8 from an empty build folder was
-  made.
+  build folder over two commits: synthesis to detailed route on 9d9a9ed from an
+  empty folder, and the ECO stage and everything after it on dbd784b (record
+  Run join-a). The stages that make kept have the same inputs on dbd784b, and
+  make found them current by their content, but no single run of one commit
+  from an empty build folder was made.
+- The hold-fix aim of at most 2,500 cells is missed with 2,516. The links from
+  the pin registers to the skid registers take 179 cells (61 in rel-z), 120 of
+  them from the global route's repair, and the functional class 681 (647 in
+  rel-z). Why the skid links took more in this layout was not analyzed.
+- The ECO stage's detailed route stops at a pin without access beside a new
+  hold buffer and is run again in a new session (record Run join-a). In join-a
+  the retries in the stopped session left five shorts that no later route in
+  that session cleared; that the router keeps state from the stopped run is
+  inferred from those runs and was not traced in its source.
 - The tree stage names each skid tap buffer and its net alike
-  (``skid_clock_tap_0`` and ``_1``), which the final stage mends by renaming
-  the nets. Naming them apart in the tree stage would rebuild the block from
-  that stage, and was left for the next run.
-- The hold-fix aim is met with 2,475 cells against 2,500, with 25 to spare;
-  the ECO stage added 126 of them.
-- The pixel inputs keep one delay cell each (1,024 cells). The constraints give
+  (``skid_clock_tap_0`` and ``_1``), which the ECO stage mends by renaming
+  the nets before its extraction.
+- The pixel inputs keep one delay cell each (1,025 cells in join-a). The constraints give
   them a minimum input delay of 0 at the mean clock arrival, and clocking their
   pin registers early as one group broke the port skew limit and the clock
   slew limit on the tap nets (runs cts-pg and route_global-pg), so that group is
   not in the flow.
-- The functional hold class keeps about 600 cells, 170 of them on the validity
-  store's merged word into the memories' write data, whose registers run on a
+- The functional hold class keeps 681 cells in join-a. In rel-y 170 of its
+  cells were on the validity store's merged word into the memories' write data, whose registers run on a
   clock gate on the gates' own tree while the memories hang on the register
   tree. Only the skid buffers' gates were moved onto the register tree.
-- Hold at FF is +2.4 ps at sign-off in rel-y against the goal of 5 (see
-  above); the ECO's hold flavor rounds hold the flow's extraction to 6 ps.
+- Hold at FF is +6.0 ps at sign-off against the goal of 5, with 1 ps to
+  spare.
 - Four mutants survive, one of the 30 and three of the 20 in control
   (29 of 30 and 17 of 20 caught): 20 in ``smg_neighbor`` (an
-  extra line-buffer read whose data nothing uses), 96 in ``smg_stream_in`` (the
-  pending flush register loaded at a row error), 100 in ``smg_damage``
+  extra line-buffer read whose data nothing uses), 95 in ``smg_stream_in`` (the
+  pending flush register loaded at a row error), 99 in ``smg_damage``
   (``job_push`` stuck at 1 as the merge entry's load, argued unobservable) and
   104 in ``smg_validity`` (the clear's busy flag where the order of a clear and
   an event is free, with no case).
@@ -156,10 +175,22 @@ These remain:
   builds that module alone.
 - The top testbench skips the expected map beats of a phase that have not
   appeared when a core reset starts, and the busy checks of damage queue
-  entries 1 and 2 have no case of their own. The bench is locked for this
-  release.
-- The tree stage's search of taps for the skid gates times each candidate and
-  takes about 17 minutes.
+  entries 1 and 2 have no case of their own.
+- Core resets in a row (record Core resets in a row before the pixel streams
+  join again): after a reset of both domains at which the senders go on apart,
+  the streams may join out of step or not at all until the next such reset, as
+  the interface description gives; mutant 22 (the reference skid's stale
+  marker bit) is caught only there, and only by the bench's watchdog; how long
+  the two resets must overlap to count as one reset of both domains is not
+  stated, and the cases cover only ``cfg_rst_n`` falling with or after
+  ``rst_n``; a ring reset alone while the streams realign was not run; the
+  quiet time of 100 cycles in the new cases is not derived from a bound; the
+  bench cannot run ``LANES`` = 64, and in a scratch copy at 64 ``core_reset``
+  passed while case ``n22`` of ``no_skip`` failed, as it does with the cases
+  before the mend; gate-level runs of the new cases were not made. In
+  ``smg_stream_in`` the saturation of the discard count and a drop without a
+  beat at the head are reached by no case.
+- The tree stage's search of taps for the skid gates times each candidate.
 - From release 1.2: with one feed point a bump in place of a 16 um pad, the VSS
   drop read 3.66% (eco-h); the DRC deck checks a sample of 60 of the die's 300
   windows in each run; nets with a non-default rule are held to the LEF's

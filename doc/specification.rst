@@ -286,8 +286,11 @@ the core reset also asserts synchronously, and that retimed reset drives both
 the core's synchronous resets and the AND cells on ``src_ready``, ``ref_ready``,
 ``evt_ready`` and ``map_valid``. These outputs therefore change only right after
 ``clk`` edges, and no transfer completes once the logic behind the port is in
-reset. All flops but those of the two synchronizers use a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous reset.
+reset. ``cfg_rst_n`` has a second synchronizer on ``clk``, which the pixel
+streams read only during a core reset, so that a reset of both domains starts
+their alignment count afresh (interface description, section Pixel streams).
+All flops but those of the three synchronizers use a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset.
 
 A core reset alone returns the core registers and sessions to idle, empties the
 pipeline and the map queue, and clears the validity store in 256 cycles, with
@@ -302,11 +305,11 @@ given in the interface description.
 Scan
 ----
 
-Scan replaces every flop but those of the two reset synchronizers by ``SDFH``
+Scan replaces every flop but those of the three reset synchronizers by ``SDFH``
 cells, in chains of at most 600 flops, one clock domain a chain, on
 ``scan_in[23:0]`` and ``scan_out[23:0]``, which the RTL declares. Chain 0 holds
 the ring domain. Each scan port has a buffer beside its pin, like every other
-port. ``test_mode`` bypasses both reset synchronizers so that resets
+port. ``test_mode`` bypasses the three reset synchronizers so that resets
 are controlled from the pins during test.
 
 Floorplan

@@ -9,14 +9,15 @@ identical to the source. The block is one flat hard macro, `smg`, on ASAP7 with 
 reference validity bits and two `fakeregfile_128x64` the line buffer and the damage lists.
 
 Main builds release 2.0, the next tape-out, from synthesis in one source tree: `rtl/`, `model/`, `tests/cases/`
-and `tb/` hold the function of release 1.3 with its late commit fixed, and the flow builds the block in
+and `tb/` hold the function of release 1.3 with its late commit fixed and the pixel streams kept in step across
+core resets in a row, and the flow builds the block in
 `build/smg`. Release 2.0 takes the place of release 1.3 in the chip, and its abstract keeps release 1.3's pins
 and obstructions. It is not signed off while the target check stays open on its starting utilization (see
 Status). Releases 1.2 (commit 8f4963d) and 1.3 (commit 71ace6b) are the signed-off releases; release 1.3 added
 the session register `session_control` as a functional ECO on the routed database of release 1.2, and
 `make signoff` on a checkout of 71ace6b rebuilds both.
 
-![routed layout of run rel-y](runs/rel_y.png)
+![routed layout of run join-a](runs/join_a.png)
 
 The function, units, memories, clocks, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports, formats, ordering rules and register map in [the interface description](doc/interface.rst), what the
@@ -27,33 +28,38 @@ that covers each in [the review table](doc/design_review.rst).
 
 Release 2.0 is not signed off while the pending item `targets.utilization` stands. Its starting utilization is
 50.77% of the core against the specification's 52%, because the outline of release 1.3 is held so that release
-2.0 is a drop-in replacement for it, and the project's target check stays open on that figure. In run rel-z on
-commit 17e8a5b, with its records in the commit after it, `make signoff` ended with `SIGNOFF PASS smg: 28 passed`,
-with setup at +15.6 ps at SS and hold at +6.0 ps at FF, 2,415 hold-fix cells, 9,100.4 um2 of cells and 50.84 mW
-on the workload (an estimate), and every one of the project's 20 steps passed with its bad inputs, the drop-in
-comparison with release 1.3's abstract included and the target check with its one pending item. `make handoff` and
-`signoff run signoff/smg.toml --release` were not run on it. Its build folder began empty for a0bd775, which
-built synthesis to detailed route, and the ECO stage and everything after it were rebuilt on 17e8a5b; no single
-run of 17e8a5b from an empty build folder was made. The run before it, rel-y, failed the hold goal at +2.4 ps,
-because the tree stage names the skid gates' tap buffers and their nets alike and the ECO's extraction lost
-those nets' parasitics; 17e8a5b renames them before the extraction ([the records](runs/recovery.rst)). The
-figures below are rel-y's unless a row says otherwise.
+2.0 is a drop-in replacement for it, and the project's target check stays open on that figure.
+
+Release 2.0 keeps the pixel streams in step when core resets come in a row before the streams have been joined
+again (interface description, section Pixel streams; [the record](runs/double_reset.rst)). The mended block was
+laid out anew from synthesis in run join-a, so no ECO script or patch exists for the mend: `make signoff
+SIGNOFF_ARGS=--record` on 8 threads, in a build folder that began empty for 9d9a9ed, built synthesis to detailed
+route there, and on dbd784b, whose ECO stage routes again in a new session after the router stops at a pin
+without access, found those stages current by their content and rebuilt the ECO stage and everything after it
+([the record](runs/join_a.rst)). It ended with `SIGNOFF PASS smg: 28 passed`, with setup at +15.3 ps at SS and
+hold at +6.0 ps at FF, 2,516 hold-fix cells, 9,119.4 um2 of cells and 50.81 mW on the workload (an
+estimate), and every one of the project's 20 steps passed with its bad inputs, the drop-in comparison with release
+1.3's abstract included and the target check with its one pending item. `make handoff` and `signoff run signoff/smg.toml --release` were not run on it. No single run of one
+commit from an empty build folder was made. The figures below are join-a's unless a row says otherwise.
 
 Release 2.0 recovers most of release 1.3's hold-fix cells and part of its power. Its aims are judged against
 release 1.3 (signoff-r):
 
 | aim | release 1.3 | release 2.0 | run |
 | --- | --- | --- | --- |
-| hold-fix cells in the final database, at most 2,500 | about 5,960 | 2,475 | rel-y, step `hold_count` |
-| cell area, at most 9,400 um2 | 9,629 um2 | 9,106.5 um2 | rel-y |
-| power on the workload at TT, at most 55.5 mW | 56.86 mW | 50.84 mW (estimate) | rel-y |
+| hold-fix cells in the final database, at most 2,500 | about 5,960 | 2,516 (missed) | join-a, step `hold_count` |
+| cell area, at most 9,400 um2 | 9,629 um2 | 9,119.4 um2 | join-a |
+| power on the workload at TT, at most 55.5 mW | 56.86 mW | 50.81 mW (estimate) | join-a |
 
-All three aims are met. The hold-fix cells fell from 6,168 in base-t, the merged tree's first full run, to
-2,475: the second stitch by clock leaf took the scan links across leaves from 3,924 cells to 535, and hanging
-the skid buffers' gates on the register tree took the links from the pin registers to the skid registers from
-909 cells (rel-x) to 54. The pixel inputs keep one delay cell each (1,074 cells), which the constraints' minimum
-input delay of 0 at the mean arrival requires. The power fell with the clock gates of about 2,470 rarely loaded
-registers, and rests on the typical-only fakeram view ([the records](runs/recovery.rst)).
+The area and power aims are met, and the hold-fix aim is missed by 16 cells. rel-z, on the RTL before the mend of
+core resets in a row, met it with 2,415. Against rel-z, join-a's links from the pin registers to the skid
+registers take 179 cells against 61, 120 of them from the global route's repair, and the functional class 681
+against 647, while the pixel inputs take 1,025 against 1,072; why the skid links took more in this layout was not
+analyzed. The second stitch by clock leaf took the scan links across leaves from 3,924 cells in base-t, the merged
+tree's first full run, to 522. The pixel inputs keep one delay cell each, which the constraints' minimum input
+delay of 0 at the mean arrival requires. The power fell with the clock gates of about 2,470 rarely loaded
+registers, and rests on the typical-only fakeram view ([the records](runs/recovery.rst),
+[join-a](runs/join_a.rst)).
 
 Release 1.2 is signed off, and is commit 8f4963d ([the release note](doc/release.rst)). From a clean
 checkout of that commit, on the results of runs k and eco-m, `make signoff` passed all fourteen of its steps with
@@ -77,28 +83,28 @@ The release 1.2 figures below are those of its database, recorded by run signoff
 `runs/signoff.csv` ([its record](runs/eco_threshold.rst)), which release-d's and rebuild-p's record checks
 matched, unless a row names another run. The release 1.3 figures are those of signoff-r on eco-r
 ([its record](runs/eco_r.rst)), which release-e's record check matched. The release 2.0 figures are those of
-rel-y's sign-off run, recorded in `runs/signoff.csv`, unless a row names another source. The runs are in
+join-a's sign-off run, recorded in `runs/signoff.csv`, unless a row names another source. The runs are in
 [the run table](runs/table.rst).
 
 | target | specification | release 1.2 | release 1.3 (ECO) | release 2.0 | run |
 | --- | --- | --- | --- | --- | --- |
-| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | 55,627 after synthesis, 62,407 placed | 52,977 after synthesis, 56,914 placed | signoff-m, eco-r, rel-y |
+| cells | about 50,000 (at most 100,000) | 55,415 after synthesis, 62,025 placed | 55,627 after synthesis, 62,407 placed | 53,023 after synthesis, 57,068 placed | signoff-m, eco-r, join-a |
 | `LANES` | 64 or 32, nearest 50,000 cells | 32 (61,621 cells at 64) | 32 | 32 | [the sizing record](runs/lanes.rst) |
-| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | 23.998 cycles a block | 23.998 cycles a block | signoff-m, signoff-r, workload run, rel-y |
+| throughput | 24 cycles a block at 32 lanes | 23.998 cycles a block | 23.998 cycles a block | 23.998 cycles a block | signoff-m, signoff-r, workload run, join-a |
 | classification latency | at most 11 cycles | 9 to 11 cycles | 9 to 11 cycles | 9 to 11 cycles | `tb/unit/run.sh` (`latency_tb`), in the tree and its copy |
 | validity read | one cycle | one cycle | one cycle | one cycle | `tb/unit/run.sh` (`validity_tb`), in the tree and its copy |
-| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | 28,490.5 um2, the same outline | signoff-m, signoff-r, rel-y |
-| starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | the floorplan of release 1.2 | 50.77% (open, the outline of release 1.3 held) | place-k, rel-y |
-| outline, height to width | 1.4 tall to 1 wide | 1.398 for the core, 1.386 for the die (143.37 x 198.72 um) | 1.398 for the core, 1.386 for the die | 1.398 for the core, 1.386 for the die | signoff-m, signoff-r, rel-y |
-| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 516 | 24 chains, at most 517 | place-k, eco-r, rel-y |
-| SLVT share | at most 32% | 0.4% | 0.4% | 0.64% | eco-m, eco-r, rel-y |
-| setup at SS | no negative slack | +17.0 ps | +16.8 ps | +15.6 ps | signoff-m, signoff-r, rel-y |
-| hold at FF | no negative slack | +7.0 ps | +7.0 ps | +2.4 ps (goal of +5 ps missed) | signoff-m, signoff-r, rel-y |
-| port skew | at most 45.45 ps | 26.4 ps | 27.9 ps | 28.3 ps | signoff-m, signoff-r, rel-y |
-| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | 1.73% VDD, 2.18% VSS | 1.92% on the larger rail | signoff-m, signoff-r, rel-y |
-| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | 3.088 to 3.089 mW and 3.091 to 3.099 mW | 3.088 to 3.089 mW for each 256x64 | signoff-m, release-e, rel-y |
-| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | 100% of lines, 99.6% of branches | 99.8% of lines, 99.1% of branches | signoff-m, signoff-r, rel-y |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, drawn in the edited modules | 29 of 30, 17 of 20 | signoff-m, release-e, rel-y |
+| die area | at most 28,491 um2 | 28,490.5 um2 (core 139.05 x 194.4 um, 2.16 um margin) | 28,490.5 um2, the same outline | 28,490.5 um2, the same outline | signoff-m, signoff-r, join-a |
+| starting utilization | 52% | 51.6% of the fixed core (54.6% placed with the scan flops) | the floorplan of release 1.2 | 50.77% (open, the outline of release 1.3 held) | place-k, join-a |
+| outline, height to width | 1.4 tall to 1 wide | 1.398 for the core, 1.386 for the die (143.37 x 198.72 um) | 1.398 for the core, 1.386 for the die | 1.398 for the core, 1.386 for the die | signoff-m, signoff-r, join-a |
+| scan chains | at most 600 flops, one clock each | 24 chains, at most 505 | 24 chains, at most 516 | 24 chains, at most 517 | place-k, eco-r, join-a |
+| SLVT share | at most 32% | 0.4% | 0.4% | 0.90% | eco-m, eco-r, join-a |
+| setup at SS | no negative slack | +17.0 ps | +16.8 ps | +15.3 ps | signoff-m, signoff-r, join-a |
+| hold at FF | no negative slack | +7.0 ps | +7.0 ps | +6.0 ps | signoff-m, signoff-r, join-a |
+| port skew | at most 45.45 ps | 26.4 ps | 27.9 ps | 27.7 ps | signoff-m, signoff-r, join-a |
+| static drop | at most 3% | 1.73% VDD, 2.18% VSS, with the bump pads of the integration notes | 1.73% VDD, 2.18% VSS | 1.64% VDD, 1.97% VSS | signoff-m, signoff-r, join-a |
+| macro power | 3 mW for each 256x64, 2 mW for each 128x64 | 3.088 to 3.089 mW and 3.091 to 3.099 mW | 3.088 to 3.089 mW and 3.091 to 3.099 mW | 3.088 to 3.089 mW for each 256x64, 3.091 to 3.099 mW for each 128x64 | signoff-m, release-e, join-a |
+| bench line and branch coverage | at least 90% | 99.8% of lines, 98.9% of branches | 100% of lines, 99.6% of branches | 99.5% of lines, 98.7% of branches | signoff-m, signoff-r, join-a |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20, drawn in the edited modules | 29 of 30, 17 of 20 | signoff-m, release-e, join-a |
 | ECO cells added | at most 1,000 (goal) | | 439 | | signoff-r |
 | ECO cells moved | none (goal) | | 0 | | signoff-r |
 | ECO nets rerouted | at most 1,600 (goal) | | 775 | | signoff-r |
@@ -107,8 +113,8 @@ Figures that time the fakeram paths rest on its typical-only Liberty view with a
 macro power and drop figures on that view's power, so all of them are estimates.
 
 The team keeps margins beyond the limits, and from release 2.0 they are goals of the sign-off command: setup at
-least +10 ps at SS, hold at least +5 ps at FF and a drop of at most 2.7% on each rail. In rel-y release 2.0 met the setup
-and drop goals with +15.6 ps and 1.92%, and missed the hold goal with +2.4 ps. In release 1.2, setup (+17.0 ps against an aim of 10 ps),
+least +10 ps at SS, hold at least +5 ps at FF and a drop of at most 2.7% on each rail. In join-a release 2.0 met all
+three with +15.3 ps, +6.0 ps and 1.97%. In release 1.2, setup (+17.0 ps against an aim of 10 ps),
 hold (+7.0 ps against 5 ps), the drop (at most 2.7%) and the port skew met them. Setup reached its aim only in the ECO stage's closing
 change of threshold, which swapped five cells on the path from `u_stream_in.count[1][1]` to `u_dta.exact_1` to
 SLVT after the route ([the record](runs/eco_threshold.rst)). With one feed point a bump, in place of the 16 um
@@ -119,10 +125,12 @@ not been read in a chip. The DRC deck of the sign-off command checks 60 of the d
 run; over thirteen draws on the release GDS, 85 windows, 68 of them mostly over the macros, were never drawn
 ([the record](runs/release.rst)).
 
-In release 2.0 (rel-y) 29 of 30, 17 of 20 are caught. The survivors are 20 (`smg_neighbor`, an extra line-buffer
-read whose data nothing uses), 96 (`smg_stream_in`, the pending-flush load), 100 (`smg_damage`, `job_push`
+In release 2.0 (join-a) 29 of 30, 17 of 20 are caught. The survivors are 20 (`smg_neighbor`, an extra line-buffer
+read whose data nothing uses), 95 (`smg_stream_in`, the pending-flush load), 99 (`smg_damage`, `job_push`
 stuck at 1 as the merge entry's load, argued unobservable) and 104 (`smg_validity`, the clear's busy flag, with
-no case). In release 1.2 four mutants survived, two of the 30 and two of the 20 in control. Each changes behaviour only where no
+no case). Mutant 22 (the marker bit of the reference stream's skid) is caught only by case `both` of the run
+`core_reset`, with senders that go on apart after a reset of both domains, and only by the bench's watchdog
+([the record](runs/double_reset.rst)). In release 1.2 four mutants survived, two of the 30 and two of the 20 in control. Each changes behaviour only where no
 specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
 of the reference stream that is never read while first markers are at least 12 beats apart (`smg_stream_in`),
 a load of the pending-flush register at a row error while CTU row 0 is expected, which every later flush
@@ -168,9 +176,12 @@ commit. CI runs the coverage check on every landing.
 Release 1.3 was built as an ECO on the routed database of release 1.2. Its RTL and testbench changes were
 patches, applied to a copy of the tree, and its stages copied the fan-in cones of the new and changed
 registers into the database, repaired and routed them and changed threshold flavors, with no release cell
-moved. Those stages, their configuration and their tests stay at 71ace6b, where `make signoff` rebuilds
-release 1.2 and then release 1.3 from an empty build folder ([the record](runs/release_e.rst)). On main the
-patches are part of the tree, and the ECO stage of `flow/eco.tcl` is the flow's own closing stage.
+moved. Those stages, their configuration and their tests run at 71ace6b, where `make signoff` rebuilds
+release 1.2 and then release 1.3 from an empty build folder ([the record](runs/release_e.rst)). Copies of them are
+kept in `eco/`, outside the build and CI, which do not run on this tree ([its note](eco/README.rst)). The mend of
+core resets in a row in release 2.0 was laid out by a new run from synthesis (join-a), so no ECO script or patch
+was written for it. On main the
+patches are part of the tree, and the ECO stage of `flow/eco.sh` is the flow's own closing stage.
 
 ## Hand-off views
 
@@ -227,8 +238,11 @@ database, log and reports to `build/smg`.
 
 The scan ports get their buffers where the chains are stitched (`flow/place_global.tcl`), and the clock-tree
 stage moves any register that the tree builder left on a branch net to the nearest leaf (`flow/cts.tcl`). Every
-stage summary from placement on counts what is left of both. The ECO stage (`flow/eco.tcl`) repairs the routed
-block on its extracted parasitics and routes again only the nets that it changed. It sizes up or splits the
+stage summary from placement on counts what is left of both. The ECO stage (`flow/eco.sh`) repairs the routed
+block on its extracted parasitics and routes again only the nets that it changed, in three OpenROAD sessions:
+`flow/eco.tcl` repairs and legalizes, `flow/eco_route.tcl` routes, and runs again in a new session when the
+router stops at a pin without access, and `flow/eco_close.tcl` runs the rounds on the extraction (run join-a,
+[the record](runs/join_a.rst)). It sizes up or splits the
 drivers of nets over the slew limit, sizes cells for setup and inserts hold buffers, which may be the kit's delay
 cells. The kept wires give up their non-default rules for that route ([the record](runs/eco_route.rst)). After
 the route and a new extraction it reads the constraints again, so that the port budgets count from the register
