@@ -31,9 +31,16 @@ command ended:
 
 Setup at SS is +15.3 ps and hold at FF +6.0 ps, with 2,516 hold-fix
 cells, 9,119.4 um2 of cells and 50.81 mW on the workload at TT (an
-estimate). ``make handoff`` and ``signoff run signoff/smg.toml --release`` were not
-run on it, and no single run of one commit from an empty build folder was
-made.
+estimate). Release 2.0 is commit 1db29eb, not signed off while the target
+check stays open. From a clean checkout of it, with join-a's results in the
+build folder, ``make handoff`` found every view current, and ``signoff run
+signoff/smg.toml --release`` ended with the verdict below, its record check
+matching ``runs/signoff.csv``. No single run of one commit from an empty build
+folder was made.
+
+.. code-block:: text
+
+   SIGNOFF PASS smg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Changes from release 1.3
 ------------------------

@@ -39,8 +39,10 @@ without access, found those stages current by their content and rebuilt the ECO 
 ([the record](runs/join_a.rst)). It ended with `SIGNOFF PASS smg: 28 passed`, with setup at +15.3 ps at SS and
 hold at +6.0 ps at FF, 2,516 hold-fix cells, 9,119.4 um2 of cells and 50.81 mW on the workload (an
 estimate), and every one of the project's 20 steps passed with its bad inputs, the drop-in comparison with release
-1.3's abstract included and the target check with its one pending item. `make handoff` and `signoff run signoff/smg.toml --release` were not run on it. No single run of one
-commit from an empty build folder was made. The figures below are join-a's unless a row says otherwise.
+1.3's abstract included and the target check with its one pending item. Release 2.0 is commit 1db29eb: from a clean
+checkout of it, with join-a's results in the build folder, `make handoff` found every view current, and `signoff run
+signoff/smg.toml --release` ended with `SIGNOFF PASS smg: 29 passed`, its record check matching `runs/signoff.csv`.
+No single run of one commit from an empty build folder was made. The figures below are join-a's unless a row says otherwise.
 
 Release 2.0 recovers most of release 1.3's hold-fix cells and part of its power. Its aims are judged against
 release 1.3 (signoff-r):
