@@ -145,7 +145,10 @@ These remain:
 - The hold-fix aim of at most 2,500 cells is missed with 2,516. The links from
   the pin registers to the skid registers take 179 cells (61 in rel-z), 120 of
   them from the global route's repair, and the functional class 681 (647 in
-  rel-z). Why the skid links took more in this layout was not analyzed.
+  rel-z). All 179 skid-link cells are on stream 0, whose skid registers the
+  tree stage's tap choice put 1.9 ps ahead of its pin registers on estimates
+  (2.3 ps in skid-c); the routed arrivals were not compared, so the cause is
+  not settled.
 - The ECO stage's detailed route stops at a pin without access beside a new
   hold buffer and is run again in a new session (record Run join-a). In join-a
   the retries in the stopped session left five shorts that no later route in

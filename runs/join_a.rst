@@ -162,9 +162,15 @@ Hold-fix cells by stage and class (step ``hold_count``):
 
 Against rel-z, the links from the pin registers to the skid registers take 118
 more cells and the functional class 34 more, and the pixel inputs 47 fewer. The
-hold-fix aim of at most 2,500 is missed by 16. The cause of the larger skid
-class was not analyzed; the clock tree and its skid tap are built afresh from
-the new netlist.
+hold-fix aim of at most 2,500 is missed by 16. All 179 cells of the skid class
+are on stream 0 (``reports/hold_cells.txt``): 31 from the tree stage, 120 from
+the global route's repair and 28 from the ECO. The tree stage hung stream 0's
+skid gates on a BUFx12f tap on ``clk_regs``, with the skid registers at
+197.6 ps against the pin registers' 199.5 ps on its placement estimates, and
+stream 1's on a BUFx4f tap at 198.3 ps against 200.4 ps
+(``reports/cts_skid_clock.txt``); in skid-c the leads were 2.3 and 6.0 ps. The
+routed arrivals of those registers were not compared, so the cause is not
+settled.
 
 Power by group (step ``power_groups``):
 

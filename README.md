@@ -56,8 +56,9 @@ release 1.3 (signoff-r):
 The area and power aims are met, and the hold-fix aim is missed by 16 cells. rel-z, on the RTL before the mend of
 core resets in a row, met it with 2,415. Against rel-z, join-a's links from the pin registers to the skid
 registers take 179 cells against 61, 120 of them from the global route's repair, and the functional class 681
-against 647, while the pixel inputs take 1,025 against 1,072; why the skid links took more in this layout was not
-analyzed. The second stitch by clock leaf took the scan links across leaves from 3,924 cells in base-t, the merged
+against 647, while the pixel inputs take 1,025 against 1,072. All 179 skid-link cells are on stream 0, whose skid
+gates' tap the tree stage chose with the skid registers 1.9 ps ahead of the pin registers on its estimates (2.3 ps
+in skid-c); the routed arrivals were not compared, so the cause is not settled. The second stitch by clock leaf took the scan links across leaves from 3,924 cells in base-t, the merged
 tree's first full run, to 522. The pixel inputs keep one delay cell each, which the constraints' minimum input
 delay of 0 at the mean arrival requires. The power fell with the clock gates of about 2,470 rarely loaded
 registers, and rests on the typical-only fakeram view ([the records](runs/recovery.rst),
