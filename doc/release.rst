@@ -46,8 +46,9 @@ Changes from release 1.3
 ------------------------
 
 - One source tree: the RTL, bench and model changes of release 1.3 are part of
-  ``rtl/``, ``tb/``, ``model/`` and ``tests/``, the ECO build has left the
-  tree, and the flow builds the block from synthesis.
+  ``rtl/``, ``tb/``, ``model/`` and ``tests/``, and the flow builds the block
+  from synthesis. The ECO build of release 1.3 runs only at 71ace6b; its
+  scripts, patches and tests are kept in ``eco/``, outside the build and CI.
 - The late commit (interface description, section Damage lists): a commit 8
   to 10 cycles ahead of its frame's first beats, behind a burst of stores and
   widenings, is no longer dropped (case n17, runs late-1 and late-2), and a
