@@ -270,17 +270,19 @@ queue until the core takes them, which it starts 63 ``clk`` cycles after it
 leaves reset.
 
 After a core reset each pixel stream discards beats up to its first first-of-row
-marker, and no session has a frame in progress. The senders should therefore
-start every session with CTU row 0 of a new frame. With the validity store
-empty, no block is skipped or coded at zero residual until completion events
-have set its valid bits again. A further core reset before the streams have
-been joined again needs nothing of the senders, which go on from where they
-stand, because the block keeps each stream's count of discarded beats across it.
-A reset of both domains at once starts those counts afresh, as at power-up, so
-the senders must then start both streams at the first beat of the same CTU row,
-or the streams may be joined out of step or not at all until the next such
-reset. The exact rules and cycle counts are in the interface description,
-sections Resets and Pixel streams.
+marker, and no session has a frame in progress. At a core reset alone the
+senders must go on from where they stand and leave out no beat of the CTU row in
+progress, and the first CTU row of each session that they start after it should
+be row 0 of a new frame. With the validity store empty, no block is skipped or
+coded at zero residual until completion events have set its valid bits again. A
+further core reset before the streams have been joined again needs nothing more
+of the senders, which go on from where they stand, because the block keeps each
+stream's count of discarded beats across it. A reset of both domains at once
+starts those counts afresh, as at power-up, so the senders must then start both
+streams at the first beat of the same CTU row, or the streams may be joined out
+of step or not at all until the next such reset. The exact rules and cycle
+counts, and the overlap of the two resets that counts as a reset of both
+domains, are in the interface description, sections Resets and Pixel streams.
 
 Port budgets
 ------------
@@ -809,9 +811,12 @@ What changes for the chip:
 - Resets in a row (interface description, sections Pixel streams and Resets).
   A core reset that comes before the pixel streams have been joined again after
   an earlier one no longer joins them a CTU row apart: the senders go on from
-  where they stand, as after a single core reset. After a reset of both domains
-  at once the senders must start both streams at the first beat of the same CTU
-  row (see Resets). ``cfg_rst_n`` now also reaches a synchronizer on ``clk``,
+  where they stand, as after a single core reset. A sender that starts again at
+  a row boundary after a core reset alone, leaving out the rest of the CTU row
+  in progress, can now be joined out of step when that reset comes before the
+  streams have been joined again. After a reset of both domains at once the
+  senders must start both streams at the first beat of the same CTU row (see
+  Resets). ``cfg_rst_n`` now also reaches a synchronizer on ``clk``,
   with the same bound of 10 ns from its pin, and scan keeps that
   synchronizer's two flops out of the chains.
 - Scan chains. The chains are stitched again by clock leaf once the tree is

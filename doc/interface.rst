@@ -196,19 +196,20 @@ stream's first-of-row marker.
 For each stream the block counts the beats that it has discarded since the
 streams were last joined. The count includes the beats that a core reset throws
 away from the stream's pin and skid registers, up to three, and it is kept
-across every core reset that comes before joining has started again. Once both
-streams stand at a marker, a stream whose count exceeds the other's by more than
-eight stands at least one CTU row ahead. The other stream then discards its
-marker beat and the beats up to its next marker, and the counts are compared
-again. Joining starts when neither count exceeds the other by more than eight.
-This relies on every CTU row holding at least 12 beats, which every geometry
-that the registers take gives. The difference of the two counts saturates at
-131,071 beats, more than eleven CTU rows of the largest frame. A reset of both
-domains at once, as at power-up, returns both counts to zero, and the senders
-must then go on at the first beat of the same CTU row. Senders that go on apart
-can leave the counts unequal by a distance that no whole row makes up, and the
-streams are then joined out of step or not joined at all until the next reset
-of both domains.
+across every core reset that comes before joining has started again. At a core
+reset alone the senders must go on from where they stand, and leave out no beat
+of the CTU row in progress. Once both streams stand at a marker, a stream whose
+count exceeds the other's by more than eight stands at least one CTU row ahead.
+The other stream then discards its marker beat and the beats up to its next
+marker, and the counts are compared again. Joining starts when neither count
+exceeds the other by more than eight. This relies on every CTU row holding at
+least 12 beats, which every geometry that the registers take gives. The
+difference of the two counts saturates at 131,071 beats, more than eleven CTU
+rows of the largest frame. A reset of both domains at once (see `Resets`_), as
+at power-up, returns both counts to zero, and the senders must then go on at the
+first beat of the same CTU row. Senders that go on apart can leave the counts
+unequal by a distance that no whole row makes up, and the streams are then
+joined out of step or not joined at all until the next reset of both domains.
 
 The sticky status bit ``realigned`` is set when joining starts after either
 stream has discarded a marker beat in this way since the streams were last
@@ -522,20 +523,19 @@ they reach the core.
      - 0
      - bit 0 ``realigned``, bit 1 ``bad_event``, bit 2 ``late_list``
 
-The session registers are write-only and read as 0. Reads of addresses and
-bits that the map does not list return 0. They take effect for a
+The session registers are write-only and read as 0. They take effect for a
 session at the start of its next frame, when the first beat of its CTU row 0 is
 joined, the two threshold bytes together. A frame keeps the values that it
 started with to its last CTU row, and a row 0 that arrives early starts a new
-frame, which takes the values anew. A
-width below 4 is taken as 4 and one above 240 as 240, and a height of 0 is taken
-as 1 and one above 135 as 135. The session's frames must then be sent at the
-geometry taken, since the block counts blocks and rows from it. A new
-geometry is one whose width or height differs from the session's geometry of
-the previous frame. Sticky bits are set in the core or ring domain and read
-through synchronizers, so a read shows a change after at most four
-``cfg_clk`` cycles. Writing 1 to a W1C bit of 0x82 to 0x84 clears it in the
-core once the write has crossed.
+frame, which takes the values anew. A width below 4 is taken as 4 and one above
+240 as 240, and a height of 0 is taken as 1 and one above 135 as 135. The
+session's frames must then be sent at the geometry taken, since the block counts
+blocks and rows from it. A new geometry is one whose width or height differs
+from the session's geometry of the previous frame. Sticky bits are set in the
+core or ring domain and read through synchronizers, so a read shows a change
+after at most four ``cfg_clk`` cycles. Writing 1 to a W1C bit of 0x82 to 0x84
+clears it in the core once the write has crossed. Reads of addresses and bits
+that the map does not list return 0.
 
 A write to a session register applies to every frame whose first beat is
 joined at least two ``clk`` edges after the edge at which the core captures the
@@ -582,7 +582,10 @@ Resets
        completes and takes effect; the core is not reset
    * - both
      - both of the above, and the pixel streams' discard counts return to zero
-       (see `Pixel streams`_)
+       (see `Pixel streams`_). The resets count as one reset of both domains
+       when, at any ``clk`` edge from the third after ``rst_n`` falls to the
+       fourth after ``rst_n`` rises, ``cfg_rst_n`` is low or that edge is the
+       first or second ``clk`` edge after ``cfg_rst_n`` rises.
 
 The core leaves reset at the fourth ``clk`` edge after ``rst_n`` rises, then
 clears the validity store, and raises ``src_ready``, ``ref_ready`` and

@@ -191,10 +191,10 @@ These remain:
   join again): after a reset of both domains at which the senders go on apart,
   the streams may join out of step or not at all until the next such reset, as
   the interface description gives; mutant 22 (the reference skid's stale
-  marker bit) is caught only there, and only by the bench's watchdog; how long
-  the two resets must overlap to count as one reset of both domains is not
-  stated, and the cases cover only ``cfg_rst_n`` falling with or after
-  ``rst_n``; a ring reset alone while the streams realign was not run; the
+  marker bit) is caught only there, and only by the bench's watchdog; the
+  cases cover only ``cfg_rst_n`` falling with or after ``rst_n``, and none
+  sets the overlap of the two resets at the bounds that the interface
+  description gives for a reset of both domains; a ring reset alone while the streams realign was not run; the
   quiet time of 100 cycles in the new cases is not derived from a bound; the
   bench cannot run ``LANES`` = 64, and in a scratch copy at 64 ``core_reset``
   passed while case ``n22`` of ``no_skip`` failed, as it does with the cases

@@ -322,8 +322,8 @@ next reset. Its outcome also rests on the reading that the beats a reset of both
 domains throws away from the pin and skid registers are not counted, which the
 RTL does whenever ``cfg_rst_n`` is low after the first cycle of the core's
 synchronous reset. Counted, they would make the lead seven, and the block would
-join the source's row 3 with the reference's row 2. The interface description
-does not say how long the two resets must overlap to count as one at once, and
-the cases cover only ``cfg_rst_n`` falling with or after ``rst_n`` and rising
-with or after it. A ring reset alone while the streams realign, gate-level runs
+join the source's row 3 with the reference's row 2. The cases cover only
+``cfg_rst_n`` falling with or after ``rst_n`` and rising with or after it, and
+none sets the overlap at the bounds that the interface description (section
+Resets) gives for one reset of both domains. A ring reset alone while the streams realign, gate-level runs
 and ``LANES`` = 64 were not run.
