@@ -2094,6 +2094,31 @@ def case_core_reset():
         assert apart == (marker[5], True, marker[5], False, True), '%s: stale marker apart at %s' % (case.name, apart)
 
     stale_marker(11, 2)
+
+    # r13: a core reset alone finds both senders at beat 96 of a row, in step, and the reference sender
+    # then holds that beat until the source has sent the last beat of the row and 20 cycles more. The
+    # source discards up to its next marker while the reference discards nothing, so the source's count
+    # leads by far more than eight before the reference stands at a marker. The streams then join in
+    # step at that marker with no marker beat discarded, and realigned stays clear. The sub-case draws
+    # from a generator of its own.
+    case.rng = random.Random(3030)
+    case.use_tag('r13')
+    setup()
+    send_list(case, small, 0, [])
+    row = case.append(single(small, 0, painter_static(case)))
+    middle = row.start + 96
+    case.core_reset(0, middle, middle, assert_ps=450, hold=5, release_ps=300,
+                    reference_wait=(middle, row.end - 1, 20))
+    case.ring_op(OP_WAIT_CORE_RUN, 6)
+    case.geometry.clear()
+    setup()
+    join = len(case.beats)
+    joined, _ = case.align(middle, middle)
+    assert joined == (join, join, False), '%s: reference held, joins at %s' % (case.name, joined)
+    case.event(event_commit(large, 1), gate=0, deadline=join)
+    case.append(single(large, 1, painter_static(case)))
+    case.append(single(small, 1, painter_static(case)))
+    case.ring_read(0x84, 0x00, 0x01)
     case.rng = saved
     final_reads(case)
     return case
