@@ -127,7 +127,11 @@ after the RTL had started; each of them held for the plan and changed it.
        each stream discards up to its own marker, and a stream that discarded
        a whole row more than the other waits for one more marker on the other.
      - bench run ``core_reset``, case ``r13`` (the source two beats ahead
-       across a marker, then the reference)
+       across a marker, then the reference, and a reset that finds both
+       streams in step, after which the reference sender holds its next beat
+       until the source has sent the rest of the row, so that the source's
+       count leads by more than eight before both stand at markers; the
+       streams join in step and ``realigned`` must read 0)
    * - R14
      - A loss clears CTU 7 in slots 0 and 1, and the completion of a frame that
        started before the loss then sets it again in slot 1, over a CTU that

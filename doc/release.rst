@@ -187,6 +187,10 @@ These remain:
 - The top testbench skips the expected map beats of a phase that have not
   appeared when a core reset starts, and the busy checks of damage queue
   entries 1 and 2 have no case of their own.
+- The bench holds only the reference sender after a core reset (record A
+  count that leads while the pixel streams are apart), so no case lets the
+  reference's discard count lead while the source sender is held; the run
+  ``core_reset`` now plans 31 core resets, all that the bench's plan holds.
 - Core resets in a row (record Core resets in a row before the pixel streams
   join again): after a reset of both domains at which the senders go on apart,
   the streams may join out of step or not at all until the next such reset, as

@@ -133,7 +133,10 @@ read whose data nothing uses), 95 (`smg_stream_in`, the pending-flush load), 99 
 stuck at 1 as the merge entry's load, argued unobservable) and 104 (`smg_validity`, the clear's busy flag, with
 no case). Mutant 22 (the marker bit of the reference stream's skid) is caught only by case `both` of the run
 `core_reset`, with senders that go on apart after a reset of both domains, and only by the bench's watchdog
-([the record](runs/double_reset.rst)). In release 1.2 four mutants survived, two of the 30 and two of the 20 in control. Each changes behaviour only where no
+([the record](runs/double_reset.rst)). A fault outside the drawn mutants, `further` in `smg_stream_in` set while one
+discard count leads by more than eight and the streams are not both at a marker, is caught by the last case of
+`r13` in `core_reset`, which holds the reference sender after a core reset alone that finds the senders in step;
+the mirror case, with the source sender held, is not run ([the record](runs/held_reference.rst)). In release 1.2 four mutants survived, two of the 30 and two of the 20 in control. Each changes behaviour only where no
 specified stimulus reaches it: an extra line-buffer read whose data nothing uses (`smg_neighbor`), a marker bit
 of the reference stream that is never read while first markers are at least 12 beats apart (`smg_stream_in`),
 a load of the pending-flush register at a row error while CTU row 0 is expected, which every later flush
