@@ -35,8 +35,10 @@ estimate). Release 2.0 is commit 1db29eb, not signed off while the target
 check stays open. From a clean checkout of it, with join-a's results in the
 build folder, ``make handoff`` found every view current, and ``signoff run
 signoff/smg.toml --release`` ended with the verdict below, its record check
-matching ``runs/signoff.csv``. No single run of one commit from an empty build
-folder was made.
+matching ``runs/signoff.csv``. Run rebuild-b then built the layout again in
+one run of d678462, whose RTL, constraints and flow are those of 1db29eb, from
+an empty build folder, and ended with ``SIGNOFF PASS smg: 28 passed``, the same
+recorded figures and the same layout picture (record Run rebuild-b).
 
 .. code-block:: text
 
@@ -140,9 +142,10 @@ These remain:
 - Release run. The release database was built by ``make signoff`` in one
   build folder over two commits: synthesis to detailed route on 9d9a9ed from an
   empty folder, and the ECO stage and everything after it on dbd784b (record
-  Run join-a). The stages that make kept have the same inputs on dbd784b, and
-  make found them current by their content, but no single run of one commit
-  from an empty build folder was made.
+  Run join-a). Run rebuild-b built it again in one run of d678462 from an empty
+  folder with every recorded figure and the layout picture the same, but its
+  netlists and DEF were not compared with join-a's, and ``make handoff`` and
+  the release run of the sign-off command were not run on its results.
 - The hold-fix aim of at most 2,500 cells is missed with 2,516. The links from
   the pin registers to the skid registers take 179 cells (61 in rel-z), 120 of
   them from the global route's repair, and the functional class 681 (647 in

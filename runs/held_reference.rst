@@ -63,5 +63,12 @@ Not run
 
 The bench holds only the reference sender after a reset, so the mirror case, a
 source sender held while the reference's count leads, is not run; the fault
-above needs only one of the two. No gate-level run of the new case was made
-with this record.
+above needs only one of the two.
+
+Gate level
+----------
+
+Run rebuild-b (record Run rebuild-b), ``make signoff`` on d678462 from an empty
+build folder, ran every bench run, the new case among them, on the synthesized
+and the final netlists (``gatesim``, 24 of 24 items passed) and ended with
+``SIGNOFF PASS smg: 28 passed``.

@@ -206,7 +206,7 @@ signoff/smg.toml --release --out build/signoff/release -j 4`` ended:
 What was not run
 ----------------
 
-No single run of one commit from an empty build folder was made (see above).
+No single run of one commit from an empty build folder was made here (see above); run rebuild-b later made one of d678462 (record Run rebuild-b).
 The five shorts of the stopped session were not traced in
 the router's source; the reading that the router keeps state from a stopped
 run rests on the runs above.

@@ -722,5 +722,15 @@ estimates.
      - 0
      - 0
      - 9,119.4
+   * - rebuild-b
+     - 2026-12-26
+     - d678462 from an empty folder in one run
+     - to GDS and make signoff (SIGNOFF PASS smg, setup +15.3, hold +6.0)
+     - +15.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,119.4
 
-Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o), ``eco_p.rst`` (rebuild-p, eco-p1, eco-p2, eco-q, signoff-p1, signoff-p2), ``eco_r.rst`` (cone-r1 to cone-r5, eco-r, signoff-r), ``release_e.rst`` (release-e), ``cts_restitch.rst`` (cts-s1, cts-s2), ``late_commit.rst`` (late-1, late-2, review-1, review-2), ``pixel_group.rst`` (cts-pg, route_global-pg), ``recovery.rst`` (base-t, power-t, restitch-u, cgate-v, rel-x, rel-y, rel-z), ``skid_clock.rst`` (skid-a to skid-c), ``join_a.rst`` (join-a).
+Records: ``place_scan_enable.rst`` (place-a), ``place.rst`` (place-b), ``cts.rst`` (cts-a, cts-b, route_global-b), ``route.rst`` (route-a), ``route_global_overflow.rst`` (finish-a, route_global-c), ``route_global_hold.rst`` (cts-d, cts-e, route_global-d, route_global-e, cts-f, route_global-f), ``synth_rtl_check.rst`` (the synthesis of place-g), ``route_g.rst`` (place-g to eco-h), ``signoff_g.rst`` (signoff-g, the first whole sign-off run), ``signoff_h.rst`` (signoff-h, on eco-h), ``route_i.rst`` (place-i to eco-i), ``ir_h2.rst`` (ir-h2, ir-h2-sparse), ``stage_moves.rst`` (cts-j, route_global-j), ``eco_route.rst`` (eco-i, eco-j), ``route_k.rst`` (place-k to eco-k), ``signoff_k.rst`` (signoff-k), ``release.rst`` (release-a to release-d), ``eco_threshold.rst`` (eco-l, eco-m, signoff-m), ``model_l.rst`` (model-l), ``model_o.rst`` (model-n, model-o), ``eco_p.rst`` (rebuild-p, eco-p1, eco-p2, eco-q, signoff-p1, signoff-p2), ``eco_r.rst`` (cone-r1 to cone-r5, eco-r, signoff-r), ``release_e.rst`` (release-e), ``cts_restitch.rst`` (cts-s1, cts-s2), ``late_commit.rst`` (late-1, late-2, review-1, review-2), ``pixel_group.rst`` (cts-pg, route_global-pg), ``recovery.rst`` (base-t, power-t, restitch-u, cgate-v, rel-x, rel-y, rel-z), ``skid_clock.rst`` (skid-a to skid-c), ``join_a.rst`` (join-a), ``rebuild_b.rst`` (rebuild-b), ``held_reference.rst`` (the held-reference case, no layout run).

@@ -42,7 +42,12 @@ estimate), and every one of the project's 20 steps passed with its bad inputs, t
 1.3's abstract included and the target check with its one pending item. Release 2.0 is commit 1db29eb: from a clean
 checkout of it, with join-a's results in the build folder, `make handoff` found every view current, and `signoff run
 signoff/smg.toml --release` ended with `SIGNOFF PASS smg: 29 passed`, its record check matching `runs/signoff.csv`.
-No single run of one commit from an empty build folder was made. The figures below are join-a's unless a row says otherwise.
+Run rebuild-b made the layout again in one run of d678462, whose RTL, constraints and flow are
+those of 1db29eb, from an empty build folder: `make signoff SIGNOFF_ARGS=--record` ended with `SIGNOFF PASS smg:
+28 passed`, wrote every figure of `runs/signoff.csv` again byte for byte, drew the layout picture byte for byte
+as join-a's, and ran the bench at gate level with the held-reference case of `core_reset` ([the
+record](runs/rebuild_b.rst)). Its netlists and DEF were not compared with join-a's. The figures below are join-a's
+unless a row says otherwise.
 
 Release 2.0 recovers most of release 1.3's hold-fix cells and part of its power. Its aims are judged against
 release 1.3 (signoff-r):
